@@ -1,0 +1,553 @@
+.. ===========================================================================
+.. spec.rst : Buckbean-NCM block specification
+.. ===========================================================================
+
+==============================================
+Buckbean-NCM Neighbor-Cell Measurement Engine
+==============================================
+
+1 Design
+========
+
+Buckbean-NCM (top module ``ncm``) measures RSRP and RSRQ of up to 16 LTE
+neighbor cells for the handset modem. It takes the FFT output of four receive
+antennas, removes the serving cell's reference signal, and measures each
+enabled cell of the cell table over a 25-RB measurement bandwidth. One
+instance is time-shared across up to four component carriers.
+
+The block is one hard macro in ASAP7. The core clock ``clk`` runs at
+1.125 GHz (0.888 ns) at the SS corner (0.63 V, 100 C). The register interface
+runs on the fabric clock ``hclk`` at 400 MHz, asynchronous to ``clk``. The
+block holds eight ``fakeram_256x128`` single-port SRAMs and about 50,000
+standard cells.
+
+Ports and registers are specified in the companion interface document
+(*Buckbean-NCM Interface*). This document specifies function, arithmetic,
+timing of the pipeline, clocking, test and the floorplan.
+
+2 Units and data flow
+=====================
+
+Data moves in one direction through the units listed below. Every unit is a
+module ``ncm_<unit>``.
+
+.. table:: Units
+
+   ============  ==============================================================
+   Unit          Function
+   ============  ==============================================================
+   capture       Skid buffers, stream framing and alignment, RSSI, serving-cell
+                 CRS subtraction, symbol store writes
+   symstore      Four SRAMs (two buffers), buffer state and metadata, read path
+   rsgen         Gold sequence generator with the 1,600-chip advance; one
+                 instance for the serving cell, one for neighbor cells
+   seq           Cell-table walk, RE addressing, descrambling chips
+   regs          Cell table and control registers (core domain)
+   ahb           AHB-Lite slave and request/acknowledge bridge (fabric domain)
+   dirgen        Phase, quadrant and micro-rotation directions of each RE
+   rotator       Descrambling, quadrant rotation and 18 micro-rotations on one
+                 antenna; four instances
+   tfilter       RE-pair average and first-order IIR per cell, RB and port
+   fstate        Four filter-state SRAMs, bank select, write buffer, conflict
+                 detection, restart flags
+   power         Sum of squared magnitudes into the 40-bit RSRP accumulator
+   divider       Shared radix-2 sequential divider for RSRQ
+   report        Report formatting and the two-entry output FIFO
+   enable        Global pipeline enable ``pipe_en``
+   ============  ==============================================================
+
+The sizing parameter ``ROTATORS`` sets the number of antenna rotators. The
+built design uses 4, which processes one CRS resource element (RE) of all four
+antennas per cycle. Section 13 records the trial synthesis that chose it.
+
+3 Signal processing
+===================
+
+3.1 Symbols and resource elements
+---------------------------------
+
+The FFT delivers only the OFDM symbols that carry CRS of ports 0 and 1, which
+are symbols ``l`` = 0 and 4 of each slot with normal cyclic prefix. Each
+symbol arrives as 300 subcarriers ``k`` = 0 to 299 of the 25-RB measurement
+bandwidth, lowest first.
+
+The CRS facts below come from 3GPP TS 36.211, Section 6.10.1. The RE of port
+``p`` with index ``m`` (0 to 49) lies on subcarrier
+
+    k = 6 m + ((v + v_shift) mod 6),   v_shift = N_ID mod 6
+
+where ``N_ID`` is the physical cell identity (0 to 503). For ``l`` = 0, ``v``
+is 0 for port 0 and 3 for port 1. For ``l`` = 4, ``v`` is 3 for port 0 and 0
+for port 1. The block uses the rule for ``l`` = 0 when the symbol field is 0
+and the rule for ``l`` = 4 for every other value.
+
+Resource block ``rb`` (0 to 24) holds the REs ``m`` = 2 rb and 2 rb + 1 of each
+port. The engine processes the 100 CRS REs of one cell in the order RB, port,
+RE: RE number ``n`` (0 to 99) has ``rb = n div 4``, ``port = (n div 2) mod 2``
+and ``i = n mod 2``, with ``m = 2 rb + i``. The two REs of one port in one RB
+form an RE pair. Pair ``j = 2 rb + port`` (0 to 49) holds REs ``2 j`` and
+``2 j + 1``.
+
+3.2 Gold sequence
+-----------------
+
+The pseudo-random sequence follows TS 36.211, Section 7.2, with
+``N_C`` = 1600:
+
+    x1(0) = 1, x1(1..30) = 0
+    x2(0..30) = bits of c_init, LSB first
+    x1(n+31) = x1(n+3) xor x1(n)
+    x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
+    c(n) = x1(n + 1600) xor x2(n + 1600)
+
+For the CRS (TS 36.211, Section 6.10.1.1) with normal cyclic prefix:
+
+    c_init = 2^10 * (7 * (n_s + 1) + l + 1) * (2 * N_ID + 1) + 2 * N_ID + 1
+
+where ``n_s`` is the slot number (0 to 19). The sequence index of the 25-RB
+band is offset by 110 - 25 = 85, so RE ``m`` uses the chips
+``c(2 m + 170)`` and ``c(2 m + 171)``. Resource block ``rb`` uses the four
+chips ``c(4 rb + 170)`` to ``c(4 rb + 173)``, and ports 0 and 1 use the same
+chips. A generator therefore advances 1,770 chips from its start state, then
+four chips per RB. The chips of one RE give the signs
+
+    a = 1 - 2 c(2 m + 170),   b = 1 - 2 c(2 m + 171)
+
+so the transmitted CRS value is (a + j b) / sqrt(2).
+
+3.3 Capture
+-----------
+
+Every input sample is Q1.15 (16-bit two's complement, LSB 2^-15). For every
+subcarrier ``k`` and antenna ``ant`` (0 to 3), capture forms the RSSI term on
+the raw sample ``y``:
+
+    rssi_term = y_I^2 + y_Q^2
+
+and accumulates it over the symbol's 1,200 samples into a 40-bit unsigned
+accumulator. The sum saturates at 2^40 - 1 and sets the symbol's RSSI
+saturation flag. With every component at full scale, 1,200 terms reach
+2.58 * 10^12, above 2^40; saturation starts where the RMS level of each
+component exceeds about -3.7 dBFS.
+
+On each subcarrier that holds a serving-cell CRS RE of port 0 or 1 (Section
+3.1, with the serving cell's ``N_ID`` for the symbol's carrier), capture
+subtracts the regenerated serving-cell signal. The estimator delivers its
+channel estimate ``e`` already scaled by 1/sqrt(2), so the regenerated value
+is ``e * (a + j b)`` with the serving cell's chips:
+
+    r_I = a e_I - b e_Q
+    r_Q = a e_Q + b e_I
+    clean_I = sat16(y_I - r_I)
+    clean_Q = sat16(y_Q - r_Q)
+
+``sat16`` saturates to -32768 to 32767. No fraction bits are dropped, so no
+rounding takes place. On every other subcarrier the sample is stored unchanged
+and the estimate beat is not used. Capture writes the cleaned symbol into the
+free buffer of the symbol store.
+
+3.4 Descrambling and rotation
+-----------------------------
+
+For each CRS RE of a neighbor cell and each antenna, the rotator takes the
+stored sample ``y`` (Q1.15) and the cell's chips ``a``, ``b``.
+
+Descrambling multiplies by the conjugate chip value (a - j b). The factor
+1/sqrt(2) is left out and folded into the report scale (Section 3.8):
+
+    x = a y_I + b y_Q
+    y' = a y_Q - b y_I
+
+The result has 18 bits and LSB 2^-15. Its magnitude is at most 65,536.
+
+The phase of the RE is the product of its subcarrier index and the cell's
+16-bit phase step, in units of 2^-16 turn:
+
+    theta = (k * STEP) mod 2^16
+
+The rotator multiplies by exp(+j 2 pi theta / 2^16), which removes the
+timing-offset phase slope that firmware has measured for the cell. The angle
+is reduced to the nearest quadrant and a signed residual:
+
+    q = ((theta + 2^13) div 2^14) mod 4
+    r = ((theta + 2^13) mod 2^14) - 2^13          (-8192 to 8191)
+
+The quadrant is removed exactly: ``q`` = 1 maps (x, y) to (-y, x), ``q`` = 2
+to (-x, -y) and ``q`` = 3 to (y, -x). The residual, within 1/8 turn, is
+converted to radians with one multiplication by 2 pi and a single rounding:
+
+    rho = (r * 51472 + 4096) >> 13
+
+where ``>>`` is an arithmetic shift (floor) and 51472 = round(2 pi * 2^13).
+``rho`` has 17 bits with LSB 2^-16 rad (-51,472 to 51,466).
+
+3.5 Exact micro-rotation directions
+-----------------------------------
+
+The residual is applied by 18 CORDIC micro-rotations ``i`` = 0 to 17. The
+directions ``s_i`` (+1 or -1) are computed once per RE and used by all four
+rotators. They come from the angle bits as in the Para-CORDIC scheme of
+"Algorithm and Design of a Fully Parallel Approximate Coordinate Rotation
+Digital Computer (CORDIC)", Section 2.2, with exact recoding. The
+error-tolerant recoding of Section 3.1 and the truncation of Section 3.2 of
+that paper are not used.
+
+The first five directions are found from the residual angle, with the
+arctangent constants ``A_i = round(atan(2^-i) * 2^16)``:
+
+.. table:: Arctangent constants
+
+   ===  =======
+   i    A_i
+   ===  =======
+   0    51472
+   1    30386
+   2    16055
+   3    8150
+   4    4091
+   ===  =======
+
+::
+
+    z_0 = rho
+    s_i = +1 if z_i >= 0, else -1              (i = 0 to 4)
+    z_(i+1) = z_i - s_i A_i
+
+For every residual, ``z_5`` lies within -4,091 to 4,090. The remaining
+directions are the bits of one binary-to-bipolar conversion:
+
+    B = z_5 + 4096                             (13 bits, 5 to 8,186)
+    s_i = +1 if bit (17 - i) of B is 1, else -1  (i = 5 to 17)
+
+This represents ``z_5`` as the sum of ``s_i * 2^-i`` for ``i`` = 5 to 17,
+which is ``z_5 + 2^-17`` exactly. Each of these micro-rotations turns by
+atan(2^-i) rather than 2^-i. The difference, summed over the 13 stages, is
+below 1.2 * 10^-5 rad, which is under one LSB of ``rho``.
+
+3.6 Micro-rotations
+-------------------
+
+The rotator paths are 18-bit two's complement. Micro-rotation ``i`` computes
+
+    x_(i+1) = x_i - s_i * sh_i(y_i)
+    y_(i+1) = y_i + s_i * sh_i(x_i)
+
+where ``sh_0(v) = v`` and, for ``i`` >= 1, ``sh_i(v) = (v + 2^(i-1)) >> i``
+(round half up). The CORDIC gain is not compensated:
+
+    K = prod over i = 0..17 of sqrt(1 + 2^-2i) = 1.6467602581
+
+The output ``u`` = (x_18, y_18) keeps LSB 2^-15. Its magnitude is at most
+K * 65,536 = 107,923 plus a few LSB of rounding, inside the 18-bit range, so
+no stage saturates and none is built.
+
+3.7 Time filter
+---------------
+
+The time filter averages the two rotated REs of one pair, per antenna and
+component, and narrows to 16 bits with one rounding:
+
+    avg = (u_0 + u_1 + 4) >> 3
+
+``avg`` has LSB 2^-13 and magnitude at most 26,981, so the narrowing cannot
+saturate and no saturation stage is built.
+
+Each cell, RB and port has a filter-state word that holds 16-bit I and Q for
+each antenna. The first-order IIR with coefficient 2^-kf (``kf`` = 0 to 4,
+from the cell entry) updates the state ``s`` to
+
+    d = avg - s                                  (17 bits)
+    s' = avg                                     if restart or kf = 0
+    s' = s + ((d + 2^(kf-1)) >> kf)              otherwise
+
+``s'`` always lies between ``s`` and ``avg``, so it fits 16 bits. A cell
+entry's ``kf`` field of 5 to 7 acts as 4.
+
+Each cell has a restart flag. It is set by a reset of the core domain and by
+every write to either word of the cell's entry. When the sequencer loads a
+cell for a symbol (its preload), it copies the flag with the entry and clears
+the stored flag; a write in that same cycle leaves the stored flag set. When
+the copy is set, every update of that pass loads ``avg`` directly and the
+filter state read from memory is not used. A pass therefore always restarts
+the filter with the entry that it uses, whenever the write arrived.
+
+3.8 RSRP, RSSI and RSRQ
+-----------------------
+
+Each pair update adds the squared magnitudes of its new state over the four
+antennas to the cell's 40-bit RSRP accumulator:
+
+    rsrp = sum over the 50 pairs and 4 antennas of (s'_I^2 + s'_Q^2)
+
+The sum is at most 50 * 4 * 2 * 26,981^2 = 2.9 * 10^11, below 2^40, so it
+cannot saturate and no saturation stage is built.
+
+RSRQ follows TS 36.214, Section 5.1. The shared divider forms the 16-bit
+quotient
+
+    Q = 65535                                    if RSSI = 0 or RSRP >= RSSI
+    Q = min(65535, (floor(2^17 * RSRP / RSSI) + 1) >> 1)   otherwise
+
+which is 2^16 * RSRP / RSSI rounded half up and saturated.
+
+The report scales follow from the formats above. The descrambled RE carries
+sqrt(2) times the channel ``h``, the rotator adds the gain ``K``, and the
+average drops a factor 4, so one state LSB (2^-13) stands for
+h * sqrt(2) * K / 4. The measured quantities, in units of full-scale power
+per RE and antenna, are
+
+    RSRP_linear = rsrp * 8 / (200 * K^2) * 2^-26
+    RSSI_linear = rssi / 4 * 2^-30               (summed over 300 subcarriers)
+    RSRQ_linear = 25 * RSRP_linear / RSSI_linear = Q / (16384 * K^2)
+                = Q / 44,430
+
+so -3 dB reads about 22,200 and -19.5 dB about 500.
+
+4 Symbol processing
+===================
+
+4.1 Symbol store
+----------------
+
+The symbol store has two buffers. Buffer 0 is macros S0 (even subcarriers) and
+S1 (odd subcarriers), buffer 1 is S2 and S3. Subcarrier ``k`` lies in the
+buffer's even or odd macro at address ``k div 2``. Each word holds the four
+antennas, antenna ``ant`` in bits ``32 ant + 31`` to ``32 ant``, I in the upper
+16 bits.
+
+Capture writes a symbol into a free buffer. At the symbol's last beat the
+buffer becomes full, with its metadata (carrier, slot, symbol, RSSI and the
+saturation flag). The engine takes full buffers in the order they were filled,
+and frees a buffer once its last RE has been read. Capture never writes the
+buffer that the engine reads, so no macro sees a read and a write in one
+cycle. When a symbol starts and no buffer is free, capture holds the first
+beat and both input streams see ``tready`` low until a buffer is freed.
+
+4.2 Cell-table walk
+-------------------
+
+When a full buffer is waiting and the previous symbol's last filter-state
+write has retired, the sequencer starts the symbol. It walks the cell table
+in index order and processes each entry that is enabled and whose carrier
+equals the symbol's carrier. An entry is examined, and its content and
+restart flag are copied, while the cell before it is processed, so a firmware
+write to an entry takes effect from the next symbol that preloads it.
+
+Timing is counted in ticks, which are the cycles in which ``pipe_en`` is high
+(Section 6). The ``x``-th processed cell of a symbol (``x`` = 0, 1, ...) reads
+RE ``n`` at tick ``104 x + n`` from the symbol's first RE read. There are four
+ticks without an RE read between two cells, whatever entries lie between
+them, which meets the limit of 8.
+
+A symbol whose carrier matches no enabled entry is freed without reports.
+
+4.3 Filter-state memory
+-----------------------
+
+The filter state uses macros F0 to F3. Pair ``j`` = (rb, port) of table entry
+``c`` lives in bank and address
+
+    bank    = (rb + 2 port) mod 4
+    address = 13 c + 2 (rb div 4) + port
+
+which uses at most 208 words of each macro. The state of a pair is read in
+the tick of its first RE. Its update is written 18 ticks later: the update
+enters a one-entry write buffer at the end of tick ``t + 17`` and is written
+in the next cycle. The write buffer is not held by ``pipe_en``, so when that
+cycle is a stall the write takes place in the stall.
+
+A conflict is a cycle in which the write buffer holds an update and the
+state read of that cycle addresses the same bank. In a conflict cycle the
+write retires, ``pipe_en`` is low, and the read follows in the next cycle. A
+stall never changes the distance in ticks between two pipeline stages, so the
+write buffer is the only way a conflict clears.
+
+With this bank function, an update written 18 ticks after its read never
+meets a read of the same cell in its bank. At the boundary between two cells
+of one symbol, the reads of the new cell's pairs 1, 3 and 5 each meet an
+update of the previous cell (its pairs 44, 46 and 48) in their bank, so every
+boundary costs exactly three
+conflict cycles when no other stall intervenes. A stall cycle for report
+backpressure that falls on a pending write lets that write retire early, so
+with backpressure a boundary costs at most three conflicts. Symbols never
+overlap in the pipeline, so no conflict crosses a symbol boundary.
+
+4.4 Throughput
+--------------
+
+Without backpressure, a symbol with ``N`` processed cells takes
+
+    cycles = 107 (N - 1) + 117
+
+from the cycle of its first RE read to the cycle of its last filter-state
+write, both included. The terms are 104 ticks per cell, three conflicts per
+boundary, 98 ticks from the last cell's first RE to its last pair read, and 18
+ticks to that pair's write. The table lists the budget for 16 cells.
+
+.. table:: Cycle budget of one symbol with 16 cells
+
+   ==================================================  ======
+   Item                                                Cycles
+   ==================================================  ======
+   CRS REs, 16 cells x 100                             1,600
+   Cell gaps, 15 x 4                                   60
+   Filter-state conflicts, 15 x 3                      45
+   Pipeline tail, last RE read to last state write     17
+   Total, against the limit of 1,800                   1,722
+   ==================================================  ======
+
+The register ``SYM_CYCLES`` reports this figure for every symbol, and
+``CONFLICTS`` counts the conflict cycles.
+
+4.5 Reports
+-----------
+
+After the last pair of a cell, the divider forms RSRQ and the report unit
+sends one report of two 64-bit beats for that cell, with ``rpt_tlast`` on the
+second beat. Reports leave in table order within a symbol, and symbols in the
+order they were captured. The beat layout is given in the interface document.
+
+5 Input framing and errors
+==========================
+
+Each input stream is framed on its own ``tlast``. Capture joins the two
+streams beat by beat and checks each symbol as follows.
+
+* At the first beat of a symbol on both streams, capture compares the symbol
+  tags ``sym_tuser[12:11]`` and ``est_tuser[1:0]``. With
+  ``d = (sym tag - est tag) mod 4``, a ``d`` of 1 or 2 means that the
+  estimate stream is behind: its symbol is discarded up to and including its
+  ``tlast``. A ``d`` of 3 means that the symbol stream is behind, and its
+  symbol is discarded in the same way. Each discard sets ``STATUS.ALIGN``.
+  The comparison repeats at the next symbol start until the tags match.
+* When exactly one stream has ``tlast`` on a joined beat, when both have it
+  before beat 299, or when neither has it on beat 299, the symbol is
+  discarded, each stream is discarded up to and including its own ``tlast``,
+  and ``STATUS.FRAME`` is set.
+* After a reset of the core domain, each stream is discarded up to and
+  including its next ``tlast``.
+
+A discarded symbol never becomes full in the symbol store and produces no
+report. Carrying the tag fixes the case where a reset or a framing error
+leaves the two streams one symbol apart: without it, both would pass as
+well-formed symbols paired with the wrong estimates.
+
+6 Global pipeline enable
+========================
+
+Every pipeline register from the outputs of capture's skid buffers to the
+input of the report FIFO is enabled by one signal, ``pipe_en``:
+
+    pipe_en = not conflict and (report FIFO not full or rpt_tready)
+
+``conflict`` comes from registers only (the write buffer and the registered
+state-read request), so ``rpt_tready`` is the only late input. The skid
+buffers, the report FIFO, the SRAM read-hold registers and the filter-state
+write buffer are handshake stages with their own enables and stay outside
+``pipe_en``. Each SRAM wrapper captures the read data in a hold register in
+the cycle after every read, so a stall never loses or repeats a read.
+
+``pipe_en`` drives the enable pins of the pipeline's clock gates and the read
+enables of the SRAMs. Each clock gate (ICG, x2 to x4) drives at most 32
+registers, so no clock buffer sits below it. During a reset of the core
+domain every clock-gate enable is forced on, so that gated control registers
+see the reset. The path budget is derived below.
+
+.. table:: Budget of the path from rpt_tready to the clock-gate enables
+
+   ================================================  ======
+   Item                                              ps
+   ================================================  ======
+   Period                                            888
+   Input delay of rpt_tready                         -355
+   Setup uncertainty                                 -27
+   Clock-gate setup (enable, LVT, SS)                -55
+   Clock-gate clock ahead of the mean register clock -40
+   Derate, 5% of the data path                       -20
+   Left for input buffer, logic and distribution     391
+   ================================================  ======
+
+The enable tree uses LVT cells on M6 and M7. Its root lies between the
+``rpt_*`` pins and the macro row.
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks of each mode are listed below. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps on every clock in every mode.
+
+.. table:: Clocks
+
+   ======  ======  ====================  =================
+   Clock   Port    Mode func             Mode shift
+   ======  ======  ====================  =================
+   Core    clk     0.888 ns              10 ns
+   Fabric  hclk    2.5 ns, asynchronous  10 ns
+   ======  ======  ====================  =================
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset (``rst_n`` for the core,
+``hresetn`` for the fabric), asserted asynchronously and released through a
+two-stage synchronizer. Control registers (valid bits, counters, pointers,
+the cell table, accumulators) take the synchronized reset synchronously,
+because the ASAP7 scan flip-flops have no asynchronous reset. Datapath
+registers have no reset.
+
+A reset of the core domain alone empties the symbol store, clears the cell
+table, the control registers and the report FIFO, and sets every restart flag.
+``sym_tready``, ``est_tready`` and ``rpt_tvalid`` fall in the cycle the reset
+is asserted, so no stream transfer completes during it. AHB accesses during
+the core reset end with an ERROR response. After the reset each stream is
+discarded up to its next ``tlast`` (Section 5).
+
+A reset of the fabric domain alone ends the AHB slave's current access and
+leaves the core running. An access already passed to the core completes
+there with the address and data it was given, because the bridge's address
+and data registers are not reset and load only when no request is in flight.
+After the fabric reset, the bridge starts no request until the core's
+acknowledge of the old one has fallen.
+
+7.3 Crossings
+-------------
+
+Each AHB access crosses to the core domain through a four-phase request and
+acknowledge handshake with two-stage synchronizers. The address, write data
+and read data are held stable while the request is up, and are sampled only
+after the synchronized request or acknowledge has risen. ``hreadyout`` stays
+low until the acknowledge returns. The core-domain reset state reaches the
+fabric domain through its own synchronizer, and the bridge answers ERROR
+while it is asserted.
+
+8 Test
+======
+
+Full scan replaces every flip-flop outside the synchronizers with a scan
+flip-flop. There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+seven in the core domain and one in the fabric domain, and no chain mixes
+clocks. Clock gates have their test enable on ``scan_en``. ``test_mode``
+bypasses the reset synchronizers so that the resets are controllable from the
+pins.
+
+9 Memories
+==========
+
+All eight macros are ``fakeram_256x128`` behind the wrapper ``ncm_sram``.
+The kit's simulation model ORs each write into the old word and returns X on
+a cycle without chip enable, so the project simulates the macro with its own
+model, with plain overwrite and data held between reads.
+
+.. table:: Memory allocation
+
+   ========  =======================  ==========  ==================================
+   Macros    Contents                 Words used  Mapping
+   ========  =======================  ==========  ==================================
+   S0, S1    Symbol buffer 0          150 each    even subcarriers in S0, odd in S1
+   S2, S3    Symbol buffer 1          150 each    as buffer 0
+   F0 to F3  Filter state             208 each    Section 4.3
+   ========  =======================  ==========  ==================================
+
