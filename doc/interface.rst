@@ -2,9 +2,9 @@
 .. interface.rst : Buckbean-NCM ports, registers and reports
 .. ===========================================================================
 
-=====================
+======================
 Buckbean-NCM Interface
-=====================
+======================
 
 1 Ports
 =======
@@ -17,42 +17,42 @@ a register, except the gating of the ready and valid outputs by the reset
 
 .. table:: Port list
 
-   ==================  =====  ======  ====  ==============================================
-   Port                Dir    Width   Clock Description
-   ==================  =====  ======  ====  ==============================================
-   clk                 in     1             Core clock, 1.125 GHz
-   rst_n               in     1             Core reset, active low, asynchronous assert
-   hclk                in     1             Fabric clock, 400 MHz
-   hresetn             in     1             Fabric reset, active low, asynchronous assert
-   sym_tdata           in     128     clk   FFT output, one subcarrier of four antennas
-   sym_tuser           in     13      clk   Symbol tag, carrier, slot, symbol
-   sym_tlast           in     1       clk   Last subcarrier of a symbol
-   sym_tvalid          in     1       clk   Symbol beat valid
-   sym_tready          out    1       clk   Symbol beat accepted
-   est_tdata           in     128     clk   Serving-cell channel estimate, four antennas
-   est_tuser           in     2       clk   Symbol tag
-   est_tlast           in     1       clk   Last subcarrier of a symbol
-   est_tvalid          in     1       clk   Estimate beat valid
-   est_tready          out    1       clk   Estimate beat accepted
-   rpt_tdata           out    64      clk   Report beat
-   rpt_tlast           out    1       clk   Second beat of a report
-   rpt_tvalid          out    1       clk   Report beat valid
-   rpt_tready          in     1       clk   Report beat accepted
-   hsel                in     1       hclk  Slave select
-   haddr               in     12      hclk  Byte address
-   htrans              in     2       hclk  Transfer type
-   hwrite              in     1       hclk  Write
-   hsize               in     3       hclk  Transfer size
-   hwdata              in     32      hclk  Write data
-   hready              in     1       hclk  Bus ready
-   hreadyout           out    1       hclk  Slave ready
-   hresp               out    1       hclk  Response, 1 for ERROR
-   hrdata              out    32      hclk  Read data
-   scan_en             in     1       both  Scan shift enable
-   test_mode           in     1       both  Test mode, bypasses reset synchronizers
-   scan_in             in     8       both  Scan chain inputs
-   scan_out            out    8       both  Scan chain outputs
-   ==================  =====  ======  ====  ==============================================
+   ==================  =====  ======  =====  ==============================================
+   Port                Dir    Width   Clock  Description
+   ==================  =====  ======  =====  ==============================================
+   clk                 in     1              Core clock, 1.125 GHz
+   rst_n               in     1              Core reset, active low, asynchronous assert
+   hclk                in     1              Fabric clock, 400 MHz
+   hresetn             in     1              Fabric reset, active low, asynchronous assert
+   sym_tdata           in     128     clk    FFT output, one subcarrier of four antennas
+   sym_tuser           in     13      clk    Symbol tag, carrier, slot, symbol
+   sym_tlast           in     1       clk    Last subcarrier of a symbol
+   sym_tvalid          in     1       clk    Symbol beat valid
+   sym_tready          out    1       clk    Symbol beat accepted
+   est_tdata           in     128     clk    Serving-cell channel estimate, four antennas
+   est_tuser           in     2       clk    Symbol tag
+   est_tlast           in     1       clk    Last subcarrier of a symbol
+   est_tvalid          in     1       clk    Estimate beat valid
+   est_tready          out    1       clk    Estimate beat accepted
+   rpt_tdata           out    64      clk    Report beat
+   rpt_tlast           out    1       clk    Second beat of a report
+   rpt_tvalid          out    1       clk    Report beat valid
+   rpt_tready          in     1       clk    Report beat accepted
+   hsel                in     1       hclk   Slave select
+   haddr               in     12      hclk   Byte address
+   htrans              in     2       hclk   Transfer type
+   hwrite              in     1       hclk   Write
+   hsize               in     3       hclk   Transfer size
+   hwdata              in     32      hclk   Write data
+   hready              in     1       hclk   Bus ready
+   hreadyout           out    1       hclk   Slave ready
+   hresp               out    1       hclk   Response, 1 for ERROR
+   hrdata              out    32      hclk   Read data
+   scan_en             in     1       both   Scan shift enable
+   test_mode           in     1       both   Test mode, bypasses reset synchronizers
+   scan_in             in     8       both   Scan chain inputs
+   scan_out            out    8       both   Scan chain outputs
+   ==================  =====  ======  =====  ==============================================
 
 2 Streams
 =========
@@ -70,14 +70,14 @@ first beat of a symbol. ``est_tuser`` carries only the tag.
 
 .. table:: Fields of sym_tuser
 
-   =========  ======  ===================================================
-   Bits       Name    Meaning
-   =========  ======  ===================================================
-   12:11      tag     Symbol count modulo 4, equal on both streams
-   10:9       carrier Component carrier, 0 to 3
-   8:4        slot    Slot number n_s, 0 to 19
-   3:0        symbol  Symbol l within the slot, 0 or 4
-   =========  ======  ===================================================
+   =========  ========  ===================================================
+   Bits       Name      Meaning
+   =========  ========  ===================================================
+   12:11      tag       Symbol count modulo 4, equal on both streams
+   10:9       carrier   Component carrier, 0 to 3
+   8:4        slot      Slot number n_s, 0 to 19
+   3:0        symbol    Symbol l within the slot, 0 or 4
+   =========  ========  ===================================================
 
 The FFT and the estimator increment the tag by one for every symbol they
 send. On beat ``k``, ``est_tdata`` carries the estimate of the serving cell's

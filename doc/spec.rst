@@ -92,7 +92,7 @@ form an RE pair. Pair ``j = 2 rb + port`` (0 to 49) holds REs ``2 j`` and
 -----------------
 
 The pseudo-random sequence follows TS 36.211, Section 7.2, with
-``N_C`` = 1600:
+``N_C`` = 1600::
 
     x1(0) = 1, x1(1..30) = 0
     x2(0..30) = bits of c_init, LSB first
@@ -100,7 +100,7 @@ The pseudo-random sequence follows TS 36.211, Section 7.2, with
     x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
     c(n) = x1(n + 1600) xor x2(n + 1600)
 
-For the CRS (TS 36.211, Section 6.10.1.1) with normal cyclic prefix:
+For the CRS (TS 36.211, Section 6.10.1.1) with normal cyclic prefix::
 
     c_init = 2^10 * (7 * (n_s + 1) + l + 1) * (2 * N_ID + 1) + 2 * N_ID + 1
 
@@ -120,7 +120,7 @@ so the transmitted CRS value is (a + j b) / sqrt(2).
 
 Every input sample is Q1.15 (16-bit two's complement, LSB 2^-15). For every
 subcarrier ``k`` and antenna ``ant`` (0 to 3), capture forms the RSSI term on
-the raw sample ``y``:
+the raw sample ``y``::
 
     rssi_term = y_I^2 + y_Q^2
 
@@ -134,7 +134,7 @@ On each subcarrier that holds a serving-cell CRS RE of port 0 or 1 (Section
 3.1, with the serving cell's ``N_ID`` for the symbol's carrier), capture
 subtracts the regenerated serving-cell signal. The estimator delivers its
 channel estimate ``e`` already scaled by 1/sqrt(2), so the regenerated value
-is ``e * (a + j b)`` with the serving cell's chips:
+is ``e * (a + j b)`` with the serving cell's chips::
 
     r_I = a e_I - b e_Q
     r_Q = a e_Q + b e_I
@@ -153,7 +153,7 @@ For each CRS RE of a neighbor cell and each antenna, the rotator takes the
 stored sample ``y`` (Q1.15) and the cell's chips ``a``, ``b``.
 
 Descrambling multiplies by the conjugate chip value (a - j b). The factor
-1/sqrt(2) is left out and folded into the report scale (Section 3.8):
+1/sqrt(2) is left out and folded into the report scale (Section 3.8)::
 
     x = a y_I + b y_Q
     y' = a y_Q - b y_I
@@ -161,20 +161,20 @@ Descrambling multiplies by the conjugate chip value (a - j b). The factor
 The result has 18 bits and LSB 2^-15. Its magnitude is at most 65,536.
 
 The phase of the RE is the product of its subcarrier index and the cell's
-16-bit phase step, in units of 2^-16 turn:
+16-bit phase step, in units of 2^-16 turn::
 
     theta = (k * STEP) mod 2^16
 
 The rotator multiplies by exp(+j 2 pi theta / 2^16), which removes the
 timing-offset phase slope that firmware has measured for the cell. The angle
-is reduced to the nearest quadrant and a signed residual:
+is reduced to the nearest quadrant and a signed residual::
 
     q = ((theta + 2^13) div 2^14) mod 4
     r = ((theta + 2^13) mod 2^14) - 2^13          (-8192 to 8191)
 
 The quadrant is removed exactly: ``q`` = 1 maps (x, y) to (-y, x), ``q`` = 2
 to (-x, -y) and ``q`` = 3 to (y, -x). The residual, within 1/8 turn, is
-converted to radians with one multiplication by 2 pi and a single rounding:
+converted to radians with one multiplication by 2 pi and a single rounding::
 
     rho = (r * 51472 + 4096) >> 13
 
@@ -214,7 +214,7 @@ arctangent constants ``A_i = round(atan(2^-i) * 2^16)``:
     z_(i+1) = z_i - s_i A_i
 
 For every residual, ``z_5`` lies within -4,091 to 4,090. The remaining
-directions are the bits of one binary-to-bipolar conversion:
+directions are the bits of one binary-to-bipolar conversion::
 
     B = z_5 + 4096                             (13 bits, 5 to 8,186)
     s_i = +1 if bit (17 - i) of B is 1, else -1  (i = 5 to 17)
@@ -233,7 +233,7 @@ The rotator paths are 18-bit two's complement. Micro-rotation ``i`` computes
     y_(i+1) = y_i + s_i * sh_i(x_i)
 
 where ``sh_0(v) = v`` and, for ``i`` >= 1, ``sh_i(v) = (v + 2^(i-1)) >> i``
-(round half up). The CORDIC gain is not compensated:
+(round half up). The CORDIC gain is not compensated::
 
     K = prod over i = 0..17 of sqrt(1 + 2^-2i) = 1.6467602581
 
@@ -245,7 +245,7 @@ no stage saturates and none is built.
 ---------------
 
 The time filter averages the two rotated REs of one pair, per antenna and
-component, and narrows to 16 bits with one rounding:
+component, and narrows to 16 bits with one rounding::
 
     avg = (u_0 + u_1 + 4) >> 3
 
@@ -275,7 +275,7 @@ the filter with the entry that it uses, whenever the write arrived.
 -----------------------
 
 Each pair update adds the squared magnitudes of its new state over the four
-antennas to the cell's 40-bit RSRP accumulator:
+antennas to the cell's 40-bit RSRP accumulator::
 
     rsrp = sum over the 50 pairs and 4 antennas of (s'_I^2 + s'_Q^2)
 
@@ -294,12 +294,12 @@ The report scales follow from the formats above. The descrambled RE carries
 sqrt(2) times the channel ``h``, the rotator adds the gain ``K``, and the
 average drops a factor 4, so one state LSB (2^-13) stands for
 h * sqrt(2) * K / 4. The measured quantities, in units of full-scale power
-per RE and antenna, are
+per RE and antenna, are::
 
-    RSRP_linear = rsrp * 8 / (200 * K^2) * 2^-26
-    RSSI_linear = rssi / 4 * 2^-30               (summed over 300 subcarriers)
-    RSRQ_linear = 25 * RSRP_linear / RSSI_linear = Q / (16384 * K^2)
-                = Q / 44,430
+    RSRP_linear = rsrp * 8 / (200 * K^2) * 2^-30
+    RSSI_linear = rssi / 4 * 2^-30          (summed over 300 subcarriers)
+    RSRQ_linear = 25 * RSRP_linear / RSSI_linear
+                = Q / (16384 * K^2) = Q / 44,430
 
 so -3 dB reads about 22,200 and -19.5 dB about 500.
 
@@ -436,7 +436,7 @@ well-formed symbols paired with the wrong estimates.
 ========================
 
 Every pipeline register from the outputs of capture's skid buffers to the
-input of the report FIFO is enabled by one signal, ``pipe_en``:
+input of the report FIFO is enabled by one signal, ``pipe_en``::
 
     pipe_en = not conflict and (report FIFO not full or rpt_tready)
 
@@ -455,17 +455,17 @@ see the reset. The path budget is derived below.
 
 .. table:: Budget of the path from rpt_tready to the clock-gate enables
 
-   ================================================  ======
-   Item                                              ps
-   ================================================  ======
-   Period                                            888
-   Input delay of rpt_tready                         -355
-   Setup uncertainty                                 -27
-   Clock-gate setup (enable, LVT, SS)                -55
-   Clock-gate clock ahead of the mean register clock -40
-   Derate, 5% of the data path                       -20
-   Left for input buffer, logic and distribution     391
-   ================================================  ======
+   ==================================================  ======
+   Item                                                ps
+   ==================================================  ======
+   Period                                              888
+   Input delay of rpt_tready                           -355
+   Setup uncertainty                                   -27
+   Clock-gate setup (enable, LVT, SS)                  -55
+   Clock-gate clock ahead of the mean register clock   -40
+   Derate, 5% of the data path                         -20
+   Left for input buffer, logic and distribution       391
+   ==================================================  ======
 
 The enable tree uses LVT cells on M6 and M7. Its root lies between the
 ``rpt_*`` pins and the macro row.

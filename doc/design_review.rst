@@ -1,0 +1,112 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their cover
+.. ===========================================================================
+
+========================
+Buckbean-NCM Plan Review
+========================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Every finding below was fixed in the
+specification before the RTL was written. A second set of cases (R2) was
+taken after the specification was written. The cover column names the
+testbench run (``+test=NAME``) or the layout run that shows the case.
+
+2 Findings
+==========
+
+The findings are listed below with the failing case, the severity, the fix
+and the cover.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - DR-1
+     - high
+     - A report waits, ``rpt_tready`` rises and a conflict stall holds ``pipe_en`` low in the same cycle. The sink counts the beat, the register holds, and the beat is sent twice.
+     - Two-entry report FIFO with its own handshake, outside ``pipe_en``.
+     - ``stress``: every report matched exactly once.
+   * - DR-2
+     - high
+     - An SRAM read is followed by a stall. With chip enable dropped the output goes X; with it held, the next address is read twice.
+     - Read-hold register in ``ncm_sram``, loaded in the cycle after every read.
+     - ``stress``: random stalls after every kind of read.
+   * - DR-3
+     - high
+     - The kit's macro model ORs writes into the old word and starts as X, so rewritten buffers and filter state read wrong.
+     - Own macro model with plain overwrite.
+     - ``workload``, ``stress``: buffers and state rewritten over several symbols.
+   * - DR-4
+     - high
+     - A global stall freezes both the state read and the write-back, so a conflict repeats forever.
+     - One-entry write buffer outside ``pipe_en``. A conflict retires the write and stalls the read. The bank rule fixes where conflicts fall.
+     - ``workload``: CONFLICTS equals the model (45 per symbol). ``stress``.
+   * - DR-5
+     - high
+     - A core reset mid-symbol leaves the streams one beat apart for good, and a synchronous ready accepts a beat in the reset cycle.
+     - Each stream framed on its own ``tlast``, discard to ``tlast`` after reset and on errors, readies gated by the reset.
+     - ``resets``, ``errors``.
+   * - DR-6
+     - high
+     - Filter state is never initialized, and a new cell in a slot inherits the old cell's channel.
+     - Restart flag per cell, set by reset and by a write to the entry.
+     - ``workload`` (first reports after reset), ``tablewrite``.
+   * - DR-7
+     - medium
+     - A second carrier's capture overwrites the RSSI and labels of the symbol in work.
+     - Metadata (carrier, slot, symbol, RSSI) kept per buffer.
+     - ``carriers``.
+   * - DR-8
+     - medium
+     - A phase in turns taken as radians rotates wrongly, and a residual near 90 degrees is outside the CORDIC range.
+     - Nearest-quadrant reduction and one rounded multiplication by 2 pi.
+     - ``phase``.
+   * - DR-9
+     - medium
+     - ``pipe_en`` did not reach capture under the notch, 375 um from ``rpt_tready``.
+     - ``pipe_en`` covers capture. Capture's registers stay at the notch corner.
+     - Placement run: ``rpt_tready`` to clock-gate enable paths.
+   * - DR-10
+     - medium
+     - ICGx1 into 64 registers needs a buffer below the gate, leaving 30 ps for the enable path.
+     - ICGx2 with at most 32 registers, LVT enable tree on M6 and M7.
+     - Placement run. Electrical check at sign-off.
+   * - DR-11
+     - medium
+     - A synchronous reset on every register costs 12% of the cells, and stalled gated registers miss the reset.
+     - Only control registers are reset. Clock-gate enables are forced on during reset.
+     - Four-state reset simulation. Gate-level runs.
+   * - DR-12
+     - low
+     - A generator stepping two chips per RE gives port 1 the wrong chips.
+     - Four chips per RB, held for both ports.
+     - ``phase`` (all six v_shift values).
+   * - DR-13
+     - low
+     - 1,200 terms of up to 2^31 overflow 40 bits above -3.7 dBFS RMS.
+     - Saturating accumulator with a report flag. Headroom stated in the specification.
+     - ``fullscale``.
+   * - R2-1
+     - high
+     - The symbol stream's last beat is in its skid buffer, the estimate stream's is not, and the core is reset. After the discard the streams stay one symbol apart with matching lengths.
+     - Two-bit symbol tag on both streams. The stream that is behind discards whole symbols.
+     - ``resets``, ``errors``.
+   * - R2-2
+     - high
+     - A table write while the cell runs uses up the restart with the old entry, and the next pass mixes 15/16 of the old cell into the new one.
+     - Restart flag copied with the entry at preload and cleared there. A same-cycle write keeps it set.
+     - ``tablewrite``.
+   * - R2-3
+     - high
+     - A fabric reset during a write reloads the bridge's address and data registers while the core still performs the write.
+     - Bridge address and data registers have no reset and load only with no request in flight. No new request until the old acknowledge falls.
+     - ``resets``.
