@@ -167,7 +167,7 @@ RC registers are read-only, and any write clears them to 0.
    SERV_PCI[c]     8:0      pci          Serving cell N_ID on carrier c
    SYM_CYCLES      15:0     cycles       Cycles of the most recent symbol, first RE
                                          read to last filter-state write, both
-                                         included
+                                         included, saturating at 0xFFFF
    SYM_CYCLES_MAX  15:0     cycles       Largest SYM_CYCLES since the last clear
    CONFLICTS       31:0     count        Filter-state conflict cycles, wrapping
    SYMBOLS         31:0     count        Symbols started by the sequencer, with at
@@ -195,13 +195,16 @@ The effect of each reset is listed below.
    rst_n low       ``sym_tready``, ``est_tready`` and ``rpt_tvalid`` fall at once.
                    Symbol store, report FIFO, pipeline valid bits, cell table and
                    registers are cleared, and every restart flag is set. AHB
-                   accesses end with ERROR while the core is in reset. After
+                   accesses end with ERROR while the core is in reset, also one
+                   that was waiting on the core when the reset came. After
                    release, each stream is discarded up to its next ``tlast``.
-   hresetn low     ``hreadyout`` is high and ``hresp`` OKAY, and no access is
-                   accepted. A request already passed to the core completes there
-                   with its own address and data. The core keeps running. After
-                   release, no new request starts until the core's acknowledge of
-                   the old one has fallen, so the first access may wait longer.
+   hresetn low     ``hreadyout`` is low and ``hresp`` OKAY until two ``hclk``
+                   cycles after ``hresetn`` rises, so a transfer started in the
+                   first cycle after the reset waits and is then taken. A request
+                   already passed to the core completes there with its own address
+                   and data. The core keeps running. After release, no new request
+                   starts until the core's acknowledge of the old one has fallen,
+                   so the first access may wait longer.
    ==============  =====================================================================
 
 5 Contention

@@ -233,7 +233,7 @@ The rotator paths are 18-bit two's complement. Micro-rotation ``i`` computes
     y_(i+1) = y_i + s_i * sh_i(x_i)
 
 where ``sh_0(v) = v`` and, for ``i`` >= 1, ``sh_i(v) = (v + 2^(i-1)) >> i``
-(round half up). The CORDIC gain is not compensated::
+(round half up), evaluated on integers without overflow. The CORDIC gain is not compensated::
 
     K = prod over i = 0..17 of sqrt(1 + 2^-2i) = 1.6467602581
 
@@ -321,7 +321,9 @@ saturation flag). The engine takes full buffers in the order they were filled,
 and frees a buffer once its last RE has been read. Capture never writes the
 buffer that the engine reads, so no macro sees a read and a write in one
 cycle. When a symbol starts and no buffer is free, capture holds the first
-beat and both input streams see ``tready`` low until a buffer is freed.
+beat and both input streams see ``tready`` low until a buffer is freed. At
+every symbol start capture also holds the first beat for up to three cycles
+while the serving cell's Gold start state is computed.
 
 4.2 Cell-table walk
 -------------------
@@ -445,7 +447,8 @@ state-read request), so ``rpt_tready`` is the only late input. The skid
 buffers, the report FIFO, the SRAM read-hold registers and the filter-state
 write buffer are handshake stages with their own enables and stay outside
 ``pipe_en``. Each SRAM wrapper captures the read data in a hold register in
-the cycle after every read, so a stall never loses or repeats a read.
+the cycle after every read and passes the macro output through in that
+cycle, so a stall never loses or repeats a read.
 
 ``pipe_en`` drives the enable pins of the pipeline's clock gates and the read
 enables of the SRAMs. Each clock gate (ICG, x2 to x4) drives at most 32
@@ -506,7 +509,9 @@ the core reset end with an ERROR response. After the reset each stream is
 discarded up to its next ``tlast`` (Section 5).
 
 A reset of the fabric domain alone ends the AHB slave's current access and
-leaves the core running. An access already passed to the core completes
+leaves the core running. ``hreadyout`` stays low until the synchronized
+fabric reset is released, so a transfer that starts in the first cycle after
+``hresetn`` rises waits for the slave instead of being lost. An access already passed to the core completes
 there with the address and data it was given, because the bridge's address
 and data registers are not reset and load only when no request is in flight.
 After the fabric reset, the bridge starts no request until the core's

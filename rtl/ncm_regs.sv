@@ -1,0 +1,225 @@
+// ============================================================================
+// ncm_regs.sv : core-domain registers and cell table
+// ============================================================================
+
+module ncm_regs (
+  input  logic              clk,
+  input  logic              rst_sync_n,
+  input  logic              bridge_req,
+  input  logic [9:0]        bridge_addr,
+  input  logic              bridge_write,
+  input  logic [31:0]       bridge_wdata,
+  output logic              bridge_ack_n,
+  output logic [31:0]       bridge_rdata,
+  input  logic              frame_error,
+  input  logic              align_error,
+  input  logic              conflict,
+  input  logic              symbol_started,
+  input  logic              symbol_retired,
+  input  logic [15:0]       symbol_cycles,
+  input  logic              preload,
+  input  logic [3:0]        preload_cell,
+  output logic [3:0][8:0]   serv_pci,
+  output logic [15:0]       cell_enable,
+  output logic [15:0][1:0]  cell_carrier,
+  output logic [15:0][2:0]  cell_kf,
+  output logic [15:0][8:0]  cell_pci,
+  output logic [15:0][15:0] cell_step,
+  output logic [15:0]       cell_restart
+);
+
+  // ---------------------------------------------------------------------------
+  // Register map, word addresses
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE       = 32'h4E434D01;
+  localparam logic [9:0]  ID             = 10'h000;
+  localparam logic [9:0]  STATUS         = 10'h002;
+  localparam logic [9:0]  SYM_CYCLES     = 10'h008;
+  localparam logic [9:0]  SYM_CYCLES_MAX = 10'h009;
+  localparam logic [9:0]  CONFLICTS      = 10'h00A;
+  localparam logic [9:0]  SYMBOLS        = 10'h00B;
+
+  // SERV_PCI at words 4 to 7, the cell table at words 64 to 95
+  localparam logic [7:0]  SERV_PCI_WORDS = 8'h01;
+  localparam logic [4:0]  CELL_WORDS     = 5'b00010;
+
+  // ---------------------------------------------------------------------------
+  // Bridge, core side
+  // ---------------------------------------------------------------------------
+
+  logic request;
+  logic access;
+  logic write;
+
+  ncm_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (bridge_req),
+    .q     (request)
+  );
+
+  // One access per request, with address and data stable since it rose
+  assign access = request & bridge_ack_n;
+  assign write  = access & bridge_write;
+
+  // The acknowledge is sent active low, so that the fabric side reads it
+  // as still high while its synchronizer comes out of reset
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bridge_ack_n <= 1'b1;
+    end else begin
+      bridge_ack_n <= ~request;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write decode
+  // ---------------------------------------------------------------------------
+
+  logic        write_status;
+  logic        write_serv;
+  logic        write_max;
+  logic        write_conflicts;
+  logic        write_symbols;
+  logic        write_cell;
+  logic [3:0]  entry;
+
+  assign write_status    = write & (bridge_addr == STATUS);
+  assign write_serv      = write & (bridge_addr[9:2] == SERV_PCI_WORDS);
+  assign write_max       = write & (bridge_addr == SYM_CYCLES_MAX);
+  assign write_conflicts = write & (bridge_addr == CONFLICTS);
+  assign write_symbols   = write & (bridge_addr == SYMBOLS);
+  assign write_cell      = write & (bridge_addr[9:5] == CELL_WORDS);
+  assign entry           = bridge_addr[4:1];
+
+  // ---------------------------------------------------------------------------
+  // Status and counters
+  // ---------------------------------------------------------------------------
+
+  logic        status_frame;
+  logic        status_align;
+  logic [15:0] cycles;
+  logic [15:0] cycles_max;
+  logic [31:0] conflicts;
+  logic [31:0] symbols;
+
+  // A new event wins over a clear, a clear wins over a count
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      status_frame <= 1'b0;
+      status_align <= 1'b0;
+      cycles       <= '0;
+      cycles_max   <= '0;
+      conflicts    <= '0;
+      symbols      <= '0;
+    end else begin
+      if (frame_error) begin
+        status_frame <= 1'b1;
+      end else if (write_status && bridge_wdata[0]) begin
+        status_frame <= 1'b0;
+      end
+      if (align_error) begin
+        status_align <= 1'b1;
+      end else if (write_status && bridge_wdata[1]) begin
+        status_align <= 1'b0;
+      end
+      if (symbol_retired) begin
+        cycles <= symbol_cycles;
+      end
+      if (write_max) begin
+        cycles_max <= '0;
+      end else if (symbol_retired && symbol_cycles > cycles_max) begin
+        cycles_max <= symbol_cycles;
+      end
+      if (write_conflicts) begin
+        conflicts <= '0;
+      end else if (conflict) begin
+        conflicts <= conflicts + 32'd1;
+      end
+      if (write_symbols) begin
+        symbols <= '0;
+      end else if (symbol_started) begin
+        symbols <= symbols + 32'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Serving cells and cell table
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      serv_pci     <= '0;
+      cell_enable  <= '0;
+      cell_carrier <= '0;
+      cell_kf      <= '0;
+      cell_pci     <= '0;
+      cell_step    <= '0;
+      cell_restart <= '1;
+    end else begin
+      if (write_serv) begin
+        serv_pci[bridge_addr[1:0]] <= bridge_wdata[8:0];
+      end
+      if (write_cell && !bridge_addr[0]) begin
+        cell_enable[entry]  <= bridge_wdata[0];
+        cell_carrier[entry] <= bridge_wdata[2:1];
+        cell_kf[entry]      <= bridge_wdata[6:4];
+        cell_pci[entry]     <= bridge_wdata[24:16];
+      end
+      if (write_cell && bridge_addr[0]) begin
+        cell_step[entry] <= bridge_wdata[15:0];
+      end
+
+      // A write in the preload cycle keeps the flag for the next pass
+      for (int e = 0; e < 16; e++) begin
+        if (write_cell && entry == 4'(e)) begin
+          cell_restart[e] <= 1'b1;
+        end else if (preload && preload_cell == 4'(e)) begin
+          cell_restart[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    if (bridge_addr[9:5] == CELL_WORDS) begin
+      if (bridge_addr[0]) begin
+        read_value[15:0] = cell_step[entry];
+      end else begin
+        read_value[0]     = cell_enable[entry];
+        read_value[2:1]   = cell_carrier[entry];
+        read_value[6:4]   = cell_kf[entry];
+        read_value[24:16] = cell_pci[entry];
+      end
+    end else if (bridge_addr[9:2] == SERV_PCI_WORDS) begin
+      read_value[8:0] = serv_pci[bridge_addr[1:0]];
+    end else begin
+      case (bridge_addr)
+        ID:             read_value = ID_VALUE;
+        STATUS:         read_value[1:0] = {status_align, status_frame};
+        SYM_CYCLES:     read_value[15:0] = cycles;
+        SYM_CYCLES_MAX: read_value[15:0] = cycles_max;
+        CONFLICTS:      read_value = conflicts;
+        SYMBOLS:        read_value = symbols;
+        default:        read_value = 32'd0;
+      endcase
+    end
+  end
+
+  // Held while the acknowledge is high, so the fabric side can sample it
+  always_ff @(posedge clk) begin
+    if (access) begin
+      bridge_rdata <= read_value;
+    end
+  end
+
+endmodule
