@@ -1,0 +1,127 @@
+# =============================================================================
+# func.sdc : functional mode constraints
+# =============================================================================
+
+set core_period   888
+set fabric_period 2500
+set test_share    0.4
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk  -period $core_period   [get_ports clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macro has a single typical view, so it gets a wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# -----------------------------------------------------------------------------
+# Port electrical
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Test pins
+# -----------------------------------------------------------------------------
+
+# Functional mode holds scan shift off and the reset synchronizers in use.
+# Shift paths and the reset bypass are timed in mode shift.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# Core clock interfaces
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# Symbol and estimate streams
+set stream_inputs  [get_ports {sym_tdata* sym_tuser* sym_tlast sym_tvalid est_tdata* est_tuser* est_tlast est_tvalid}]
+set stream_outputs [get_ports {sym_tready est_tready}]
+set_input_delay  {*}$core_edge -max 400 $stream_inputs
+set_input_delay  {*}$core_edge -min 0   $stream_inputs
+set_output_delay {*}$core_edge -max 400 $stream_outputs
+set_output_delay {*}$core_edge -min 0   $stream_outputs
+
+# Report stream
+set report_inputs  [get_ports rpt_tready]
+set report_outputs [get_ports {rpt_tdata* rpt_tlast rpt_tvalid}]
+set_input_delay  {*}$core_edge -max 355 $report_inputs
+set_input_delay  {*}$core_edge -min 0   $report_inputs
+set_output_delay {*}$core_edge -max 355 $report_outputs
+set_output_delay {*}$core_edge -min 0   $report_outputs
+
+# Scan and test pins
+set test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set test_delay   [expr {$test_share * $core_period}]
+set_input_delay  {*}$core_edge -max $test_delay $test_inputs
+set_input_delay  {*}$core_edge -min 0           $test_inputs
+set_output_delay {*}$core_edge -max $test_delay $test_outputs
+set_output_delay {*}$core_edge -min 0           $test_outputs
+
+# -----------------------------------------------------------------------------
+# Fabric clock interfaces
+# -----------------------------------------------------------------------------
+
+set fabric_edge [at_mean_arrival hclk]
+
+# AHB-Lite slave and fabric reset
+set ahb_inputs  [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
+set_input_delay  {*}$fabric_edge -max 1250 $ahb_inputs
+set_input_delay  {*}$fabric_edge -min 0    $ahb_inputs
+set_output_delay {*}$fabric_edge -max 1250 $ahb_outputs
+set_output_delay {*}$fabric_edge -min 0    $ahb_outputs
+
+# Scan chain 7 holds the fabric clock's flip-flops
+set fabric_scan_delay [expr {$test_share * $fabric_period}]
+set_input_delay  {*}$fabric_edge -max $fabric_scan_delay [get_ports {scan_in[7]}]
+set_input_delay  {*}$fabric_edge -min 0                  [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_edge -max $fabric_scan_delay [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_edge -min 0                  [get_ports {scan_out[7]}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# The core reset is asserted at any time and released through its own
+# synchronizer, so it is bounded to one core period and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
+set_false_path -hold -from [get_ports rst_n]
+
+# The fabric reset forces hreadyout high and hresp low through the clear of
+# its synchronizer, with no clock edge, while the bus master is in reset too.
+# The path gets one fabric period on top of the two pin budgets it carries.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hreadyout hresp}] \
+    [expr {2 * $fabric_period}]
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+
+# clk and hclk are asynchronous. Every crossing goes through a two-stage
+# synchronizer or carries data held stable by the handshake, so each path is
+# bounded to one core period and hold across the crossing is not checked.
+set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  $core_period
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,264 @@
+# =============================================================================
+# floorplan.tcl : notched outline, pins, macros, power grid, scan swap
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# -----------------------------------------------------------------------------
+# Kit, netlist and constraints
+# -----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+foreach lib $liberty_files {
+    read_liberty $lib
+}
+
+read_verilog $netlist
+link_design $top
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# -----------------------------------------------------------------------------
+# Notched outline
+# -----------------------------------------------------------------------------
+
+set notch_x [expr {$notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set margin  $core_margin
+
+initialize_floorplan \
+    -site $site \
+    -die_area [list \
+        0                     0 \
+        $die_width            0 \
+        $die_width            $die_height \
+        $notch_x              $die_height \
+        $notch_x              $notch_y \
+        0                     $notch_y] \
+    -core_area [list \
+        $margin                          $margin \
+        [expr {$die_width - $margin}]    $margin \
+        [expr {$die_width - $margin}]    [expr {$die_height - $margin}] \
+        [expr {$notch_x + $margin}]      [expr {$die_height - $margin}] \
+        [expr {$notch_x + $margin}]      [expr {$notch_y - $margin}] \
+        $margin                          [expr {$notch_y - $margin}]]
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The die polygon already leaves the notch without rows. The blockages keep the
+# placer and both routers out of it as well, on every layer. They stand back
+# from the notch edges so that the stream pins there keep their spacing.
+set clearance 0.2
+odb::dbBlockage_create $block 0 [ord::microns_to_dbu $notch_y] \
+    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $die_height]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    odb::dbObstruction_create $block $layer \
+        0 [ord::microns_to_dbu [expr {$notch_y + $clearance}]] \
+        [ord::microns_to_dbu [expr {$notch_x - $clearance}]] [ord::microns_to_dbu $die_height]
+}
+
+# -----------------------------------------------------------------------------
+# Macro row
+# -----------------------------------------------------------------------------
+
+# Symbol store pairs next to capture, filter-state pairs at the east edge
+set symstore {}
+set fstate   {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    set name [$inst getName]
+    if {[string match *u_symstore* $name]} {
+        lappend symstore $name
+    } elseif {[string match *u_fstate* $name]} {
+        lappend fstate $name
+    } else {
+        error "macro $name belongs to neither the symbol store nor the filter state"
+    }
+}
+if {[llength $symstore] != 4 || [llength $fstate] != 4} {
+    error "expected 4 + 4 macros, found [llength $symstore] + [llength $fstate]"
+}
+set macro_order [concat [lsort -dictionary $symstore] [lsort -dictionary $fstate]]
+
+# Each pair faces its pins (west edge in R0) into a shared channel
+set macro_width  [ord::dbu_to_microns [[[$block findInst [lindex $macro_order 0]] getMaster] getWidth]]
+set macro_y      $margin
+set x            [expr {$notch_x + $macro_row_west_gap}]
+set pair_gaps    {}
+set index        0
+foreach name $macro_order {
+    if {$index % 2 == 0} {
+        if {$index > 0} {
+            lappend pair_gaps [list $x [expr {$x + $macro_pair_gap}]]
+            set x [expr {$x + $macro_pair_gap}]
+        }
+        set orientation MY
+    } else {
+        set orientation R0
+    }
+    place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    puts [format "macro %-48s %-2s %8.3f %8.3f" $name $orientation $x $macro_y]
+    set x [expr {$x + $macro_width}]
+    if {$index % 2 == 0} {
+        set x [expr {$x + $macro_channel}]
+    }
+    incr index
+}
+if {$x > $die_width - $margin} {
+    error "macro row ends at $x, past the core edge"
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc snap_to_track {value offset pitch} {
+    return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# Streams enter on the notch edges, handshake first from the inner corner,
+# then lanes of antennas 0 to 3, bit 0 first
+set sym_ports [list sym_tvalid sym_tready sym_tlast]
+for {set bit 0} {$bit < 13} {incr bit} {
+    lappend sym_ports "sym_tuser\[$bit\]"
+}
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend sym_ports "sym_tdata\[$bit\]"
+}
+set est_ports [list est_tvalid est_tready est_tlast "est_tuser\[0\]" "est_tuser\[1\]"]
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend est_ports "est_tdata\[$bit\]"
+}
+
+# The pins reach 0.6 um into the die, past the first routing cell under the
+# notch edge, which the notch blockage leaves without capacity
+set pin_depth 0.6
+set position [expr {$notch_x - $pin_corner_gap}]
+foreach port $sym_ports {
+    place_pin -pin_name $port -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
+        -location [list [snap_to_track $position 0.012 0.048] [expr {$notch_y - $pin_depth / 2}]]
+    set position [expr {$position - $pin_pitch_stream}]
+}
+
+set position [expr {$notch_y + $pin_corner_gap}]
+foreach port $est_ports {
+    place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_depth 0.024] \
+        -location [list [expr {$notch_x + $pin_depth / 2}] [snap_to_track $position 0.012 0.048]]
+    set position [expr {$position + $pin_pitch_stream}]
+}
+
+# Reports at the north end of the east edge, AHB below them
+set rpt_low [expr {$die_height - 42.0}]
+set_io_pin_constraint -pin_names [get_ports rpt_*] \
+    -region right:$rpt_low-[expr {$die_height - $pin_corner_gap}]
+set_io_pin_constraint -pin_names [get_ports h*] \
+    -region right:$pin_corner_gap-[expr {$rpt_low - 2.0}]
+
+# Clock, reset and scan pins in the gaps between the macro pairs
+lassign [lindex $pair_gaps 0] low high
+set_io_pin_constraint -pin_names [get_ports {scan_in* scan_en test_mode}] -region bottom:$low-$high
+lassign [lindex $pair_gaps 1] low high
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:$low-$high
+lassign [lindex $pair_gaps 2] low high
+set_io_pin_constraint -pin_names [get_ports scan_out*] -region bottom:$low-$high
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# -----------------------------------------------------------------------------
+# Keep-outs and taps
+# -----------------------------------------------------------------------------
+
+tapcell \
+    -distance $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master $tap_cell \
+    -halo_width_x $macro_halo_x \
+    -halo_width_y $macro_halo_y
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer_top
+add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -pitch $pdn_m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -pitch $pdn_m6_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $pdn_m7_width -pitch $pdn_m7_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width $pdn_top_width -pitch $pdn_top_pitch -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width $pdn_top_width -pitch $pdn_top_pitch -offset 2.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 and V8 cuts at the default pitch break the kit's spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width $pdn_m5_width -pitch $pdn_sram_m5_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Scan flip-flop swap
+# -----------------------------------------------------------------------------
+
+# Synchronizer stages keep their asynchronous-reset flops, which have no scan twin
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        continue
+    }
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name  [$inst getName]
+    set nets  {}
+    foreach pin {D CLK QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan swap: $swapped flip-flops"
+global_connect
+
+# -----------------------------------------------------------------------------
+# Reports and database
+# -----------------------------------------------------------------------------
+
+report_design_area
+file mkdir $build_dir
+write_db $build_dir/1_floorplan.odb
