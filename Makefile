@@ -88,8 +88,11 @@ signoff: | build
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 image: place
+	@rm -f $(PNR_DIR)/2_place.png
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/2_place.def IMAGE=$(PNR_DIR)/2_place.png \
-	    openroad -gui -no_splash scripts/layout_image.tcl
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/2_place_image.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/2_place_image.log; exit 1; }
+	@test -s $(PNR_DIR)/2_place.png || { echo "image: no picture written" >&2; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -108,6 +108,10 @@ set_output_delay {*}$fabric_edge -min 0                  [get_ports {scan_out[7]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
+# The fabric reset is handled alike, with one fabric period to its synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
+set_false_path -hold -from [get_ports hresetn]
+
 # The fabric reset forces hreadyout high and hresp low through the clear of
 # its synchronizer, with no clock edge, while the bus master is in reset too.
 # The path gets one fabric period on top of the two pin budgets it carries.

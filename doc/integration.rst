@@ -10,22 +10,22 @@ Buckbean-NCM Integration
 ========
 
 Buckbean-NCM (top module ``ncm``) is one hard macro in ASAP7. Its outline is
-a 272.160 x 136.080 um rectangle with the north-west corner notched out
-(95.256 x 54.540 um) for the FFT output buffer. The symbol stream from the
+a 279.180 x 139.590 um rectangle with the north-west corner notched out
+(97.740 x 55.890 um) for the FFT output buffer. The symbol stream from the
 FFT and the channel estimate from the estimator enter on the two inner edges
 of the notch. Reports and the AHB-Lite slave leave on the east edge. Ports
 and registers are specified in the interface document (*Buckbean-NCM
 Interface*), and the floorplan in the block specification (*Buckbean-NCM
 Neighbor-Cell Measurement Engine*, Section 10).
 
-2 Input stream pins
-===================
+2 Pins
+======
 
 2.1 Symbol stream
 -----------------
 
-The ``sym_*`` pins lie on the south edge of the notch (y = 81.540 um) on M5.
-Pin ``n`` of the order below is centered at x = 93.276 - 0.336 n um, so the
+The ``sym_*`` pins lie on the south edge of the notch (y = 83.700 um) on M5.
+Pin ``n`` of the order below is centered at x = 95.724 - 0.336 n um, so the
 handshake pins are nearest the inner corner of the notch and the lanes run
 westward in antenna order.
 
@@ -34,20 +34,20 @@ westward in antenna order.
    ========  ===================================  ===================
    n         Pins                                 x (um)
    ========  ===================================  ===================
-   0 to 2    sym_tvalid, sym_tready, sym_tlast    93.276 to 92.604
-   3 to 15   sym_tuser[0] to sym_tuser[12]        92.268 to 88.236
-   16 to 47  sym_tdata[0] to [31], antenna 0      87.900 to 77.484
-   48 to 79  sym_tdata[32] to [63], antenna 1     77.148 to 66.732
-   80 to 111 sym_tdata[64] to [95], antenna 2     66.396 to 55.980
-   112 to    sym_tdata[96] to [127], antenna 3    55.644 to 45.228
+   0 to 2    sym_tvalid, sym_tready, sym_tlast    95.724 to 95.052
+   3 to 15   sym_tuser[0] to sym_tuser[12]        94.716 to 90.684
+   16 to 47  sym_tdata[0] to [31], antenna 0      90.348 to 79.932
+   48 to 79  sym_tdata[32] to [63], antenna 1     79.596 to 69.180
+   80 to 111 sym_tdata[64] to [95], antenna 2     68.844 to 58.428
+   112 to    sym_tdata[96] to [127], antenna 3    58.092 to 47.676
    143
    ========  ===================================  ===================
 
 2.2 Estimate stream
 -------------------
 
-The ``est_*`` pins lie on the east edge of the notch (x = 95.256 um) on M4.
-Pin ``n`` of the order below is centered at y = 83.532 + 0.336 n um, so the
+The ``est_*`` pins lie on the east edge of the notch (x = 97.740 um) on M4.
+Pin ``n`` of the order below is centered at y = 85.692 + 0.336 n um, so the
 lanes run northward from the inner corner in antenna order.
 
 .. table:: Estimate stream pin order
@@ -55,12 +55,12 @@ lanes run northward from the inner corner in antenna order.
    ========  ===================================  ===================
    n         Pins                                 y (um)
    ========  ===================================  ===================
-   0 to 2    est_tvalid, est_tready, est_tlast    83.532 to 84.204
-   3 to 4    est_tuser[0], est_tuser[1]           84.540 to 84.876
-   5 to 36   est_tdata[0] to [31], antenna 0      85.212 to 95.628
-   37 to 68  est_tdata[32] to [63], antenna 1     95.964 to 106.380
-   69 to 100 est_tdata[64] to [95], antenna 2     106.716 to 117.132
-   101 to    est_tdata[96] to [127], antenna 3    117.468 to 127.884
+   0 to 2    est_tvalid, est_tready, est_tlast    85.692 to 86.364
+   3 to 4    est_tuser[0], est_tuser[1]           86.700 to 87.036
+   5 to 36   est_tdata[0] to [31], antenna 0      87.372 to 97.788
+   37 to 68  est_tdata[32] to [63], antenna 1     98.124 to 108.540
+   69 to 100 est_tdata[64] to [95], antenna 2     108.876 to 119.292
+   101 to    est_tdata[96] to [127], antenna 3    119.628 to 130.044
    132
    ========  ===================================  ===================
 
@@ -69,6 +69,32 @@ edge. Lane ``ant`` of each bus holds I in bits ``32 ant + 31`` to
 ``32 ant + 16`` and Q in bits ``32 ant + 15`` to ``32 ant``. The FFT buffer
 should place its own pins in the same order, so that the two buses cross
 the notch edge without crossing each other.
+
+2.3 Other pins
+--------------
+
+The remaining pins lie on the east and south edges of the block, as listed
+below. The positions along the east edge are measured from the south edge
+of the die, those along the south edge from its west edge. Pins that are
+free within a range are placed by the pin placer and can move within it
+from one layout to the next.
+
+.. table:: Pins on the east and south edges
+
+   =====================================  ======  =====  ========================
+   Pins                                   Edge    Layer  Position (um)
+   =====================================  ======  =====  ========================
+   rpt_tready                             East    M4     y = 97.596
+   rpt_tvalid, rpt_tlast, rpt_tdata[63:0] East    M4     y within 97.6 to 137.6
+   hclk, hresetn and the AHB-Lite pins    East    M4     y within 2.0 to 95.6
+   scan_in[7:0], scan_en, test_mode       South   M5     x within 141.0 to 142.96
+   clk, rst_n                             South   M5     x within 184.16 to 186.12
+   scan_out[7:0]                          South   M5     x within 227.32 to 229.28
+   =====================================  ======  =====  ========================
+
+The south-edge ranges are the gaps between the macro pairs, less 0.1 um at
+each end. The core clock and reset therefore enter between the symbol store
+and the filter-state macros.
 
 3 Estimator scaling
 ===================

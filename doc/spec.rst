@@ -58,7 +58,7 @@ module ``ncm_<unit>``.
 
 The sizing parameter ``ROTATORS`` sets the number of antenna rotators. The
 built design uses 4, which processes one CRS resource element (RE) of all four
-antennas per cycle. Section 13 records the trial synthesis that chose it.
+antennas per cycle. Section 11 records the trial synthesis that chose it.
 
 3 Signal processing
 ===================
@@ -556,3 +556,225 @@ model, with plain overwrite and data held between reads.
    F0 to F3  Filter state             208 each    Section 4.3
    ========  =======================  ==========  ==================================
 
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The block is a 2:1 rectangle with its north-west corner notched out for the
+FFT output buffer. The notch takes 35% of the width and 40% of the height, so
+the notched die holds 86% of the rectangle. The die size follows from 54%
+utilization of the notched core by cells and macros at the floorplan stage,
+that is after the scan flip-flop swap and the tap cells. With a core margin
+``m`` of 1.08 um on every edge and a die of ``2 H`` by ``H``, the notched core
+area is
+
+    core area = (2 H - 2 m) (H - 2 m) - 0.28 H^2 = 1.72 H^2 - 6.48 H + 4.67
+
+The outline is derived below from the synthesized netlist. The die height is
+rounded up to whole rows (0.27 um), and the notch to whole sites (0.054 um)
+and rows.
+
+.. table:: Derivation of the outline
+
+   ==============================================  ==============
+   Item                                            Value
+   ==============================================  ==============
+   Standard cells after synthesis (40,408 cells)   5,290 um2
+   Growth by the scan flip-flop swap (9,151)       896 um2
+   Tap and end-cap cells (5,288)                   154 um2
+   Standard cells at the floorplan stage           6,340 um2
+   Macros, 8 x 16.72 x 84 um                       11,236 um2
+   Notched core needed at 54%                      32,547 um2
+   Height H from the core area                     139.45 um
+   Die height, rounded up to 517 rows              139.590 um
+   Die width, 5,170 sites                          279.180 um
+   Notch width, 1,810 sites (35.0%)                97.740 um
+   Notch height, 207 rows (40.0%)                  55.890 um
+   Core margin on every edge                       1.080 um
+   Notched core area                               32,608 um2
+   Utilization at the floorplan stage              53.9%
+   ==============================================  ==============
+
+The die and core are polygons, so the notch has no rows. A placement blockage
+and routing blockages on M1 to M9 cover the notch as well, 0.2 um clear of
+its edges so that the stream pins there keep their spacing.
+
+10.2 Pins
+---------
+
+Data enter on the two inner edges of the notch and leave on the east edge.
+The pin groups are listed below. Stream pins are 0.6 um deep, so that each
+reaches past the first routing cell under the notch edge.
+
+.. table:: Pin placement
+
+   ===========================================  ==================  =====  ============================
+   Pins                                         Edge                Layer  Order and pitch
+   ===========================================  ==================  =====  ============================
+   sym_tvalid, sym_tready, sym_tlast,           Notch, south edge   M5     Westward from the inner
+   sym_tuser[0:12], sym_tdata[0:127]                                       corner, 0.336 um
+   est_tvalid, est_tready, est_tlast,           Notch, east edge    M4     Northward from the inner
+   est_tuser[0:1], est_tdata[0:127]                                        corner, 0.336 um
+   rpt_tready                                   East                M4     Fixed at y = 97.596 um
+   rpt_tvalid, rpt_tlast, rpt_tdata[63:0]       East, north end     M4     Free within 97.6 to 137.6 um
+   hclk, hresetn and the AHB-Lite pins          East                M4     Free within 2.0 to 95.6 um
+   scan_in[7:0], scan_en, test_mode             South, gap 1        M5     Free within the gap
+   clk, rst_n                                   South, gap 2        M5     Free within the gap
+   scan_out[7:0]                                South, gap 3        M5     Free within the gap
+   ===========================================  ==================  =====  ============================
+
+Both streams are in antenna order, lane 0 nearest the inner corner and bit 0
+first within a lane, with the handshake and user pins closest to the corner.
+Capture sits at that corner. ``rpt_tready`` takes the southern end of the
+report range, nearest the root of the ``pipe_en`` tree (Section 6). The gaps
+are those between the macro pairs (Section 10.3), and their pins stand at
+least 0.1 um clear of the macros. The exact positions are agreed with the FFT
+owner in the integration notes.
+
+10.3 Macro placement
+--------------------
+
+The macros stand upright in one row along the south edge of the region east
+of the notch, flush with the core edge. Their pins lie on one long edge
+(west in R0), so each pair faces its pins into a shared channel, with the
+west macro mirrored (MY). The symbol-store pairs are nearest capture and the
+filter-state pairs nearest the east edge. The macros are found by their
+master and ordered by instance name within each unit. Their positions are
+listed below.
+
+.. table:: Macro row
+
+   =====  ===========  ========  ===========
+   Macro  Orientation  x (um)    Right of it
+   =====  ===========  ========  ===========
+   S0     MY           99.900    channel
+   S1     R0           124.180   gap 1
+   S2     MY           143.060   channel
+   S3     R0           167.340   gap 2
+   F0     MY           186.220   channel
+   F1     R0           210.500   gap 3
+   F2     MY           229.380   channel
+   F3     R0           253.660   core
+   =====  ===========  ========  ===========
+
+The row starts 2.16 um east of the notch and ends at 270.380 um, 7.72 um
+short of the core edge. Each pin channel is 7.56 um wide and each gap
+between pairs 2.16 um. A keep-out of 1.08 um around every macro is free of
+rows, which leaves 5.4 um of rows in each channel for the read-data
+registers and the hold buffers of the macro inputs. The gaps hold no rows.
+The strip north of the row is 52.4 um high. Placement is not fenced, so the
+units find their places by timing-driven placement.
+
+10.4 Power grid
+---------------
+
+The grid is listed below. Straps on M8 and M9 carry no signals, and the block
+supply pins are the M9 straps. Signals route on M2 to M7.
+
+.. table:: Power grid
+
+   =====  ===========  =========  ==========================================
+   Layer  Width (um)   Pitch (um) Use
+   =====  ===========  =========  ==========================================
+   M1     0.018        0.54       Followpin rails
+   M2     0.018        0.54       Followpin rails
+   M5     0.120        5.40       Straps over the cells
+   M5     0.120        4.32       Macro grid over the SRAMs' M4 supply pins
+   M6     0.288        10.80      Straps
+   M7     0.544        21.60      Straps
+   M8     1.600        10.80      Straps, no signals
+   M9     1.600        10.80      Straps, no signals, block supply pins
+   =====  ===========  =========  ==========================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because the default via arrays break the
+kit's cut spacing rules. Tap cells stand at most 25 um apart in every row,
+and every row piece beside a macro or the notch ends in a tap cell, which
+keeps every cell within the 30 um rule.
+
+10.5 Utilization and placement
+------------------------------
+
+Utilization counts standard cells, tap cells and macros over the notched core
+of 32,608 um2. The outline stays fixed as the netlist changes, so the
+figures below, taken from the netlist of 40,686 cells, differ from those of
+the derivation.
+
+.. table:: Utilization
+
+   ===============================  =========  ===========  ===========
+   Stage                            Cells      Area (um2)   Utilization
+   ===============================  =========  ===========  ===========
+   Floorplan, after the scan swap   45,974     17,713       54.3%
+   Placement, after repair          47,649     17,966       55.1%
+   Allowed after placement                                  50 to 64%
+   ===============================  =========  ===========  ===========
+
+Global placement is timing driven, with a target density of 0.62. After the
+scan chains are stitched, design repair gives ``scan_en`` a buffer tree of at
+most 64 loads a net. Setup repair then works on every failing endpoint with
+ideal clocks and a margin of 40 ps, for the clock tree and the wires that
+placement does not yet see. It may use SLVT cells, while the share of SLVT
+must stay at or below 28% of the standard cells after placement. The cells
+on the paths from ``rpt_tready`` to the clock-gate enables are returned to
+LVT after the repair. Those paths must keep 40 ps of slack with ideal
+clocks, which is the clock-gate clock lead of the budget in Section 6.
+
+10.6 Test structures
+--------------------
+
+After the floorplan every flip-flop except those of the synchronizers
+(ncm_sync, ncm_reset_sync, which have asynchronous resets) is replaced by the
+scan flip-flop of the same drive (SDFHx1 to SDFHx3). These have only QN, so
+the chains invert. After a first global placement the flip-flops of the core
+clock are cut into seven vertical slices of equal count, one chain each,
+and the fabric clock's flip-flops form chain 7. Within a chain the order
+runs in bands of 10 um from the south edge, alternating direction. Each
+chain starts at its scan_in pin and ends at scan_out through a buffer.
+scan_en is freed from its case analysis for design repair, so that it gets a
+buffer tree.
+
+11 Sizing
+=========
+
+The number of rotators was chosen from the first synthesis of the full RTL
+with four rotators, counted by unit with the unit modules kept. The counts
+are listed below (SS corner, 0.888 ns, before scan, clock tree and repair).
+
+.. table:: Cells by unit at the trial synthesis
+
+   ==================  ======
+   Unit                Cells
+   ==================  ======
+   rotator, 4 of them  12,892
+   capture             7,982
+   tfilter             7,066
+   regs                2,847
+   power               2,330
+   fstate              2,024
+   symstore            2,003
+   rsgen, 2 of them    1,489
+   seq                 895
+   dirgen              722
+   report              590
+   divider             468
+   ahb                 307
+   top and enable      282
+   Total               41,897
+   ==================  ======
+
+With two rotators, each serving two antennas on alternate cycles, the count
+would be about 41,897 - 2 x 3,223 + 400 = 35,900, where 400 cells stand for
+the antenna multiplexers and the collecting registers. Scan, the clock tree
+and repair add about 6,000 cells (the placed design holds 47,600), so four
+rotators give about 48,000 cells against the planned 50,000 and two about
+42,000. ``ROTATORS`` is therefore 4, and the RE rate stays at one per cycle
+with the symbol limit of 1,800 cycles. The two-rotator variant is not built.
+
+The tfilter count includes about 1,900 flip-flops that only delay data,
+because the state is read in the tick of a pair's first RE and written 18
+ticks later (Section 4.3). Reading the state later would save about 1,300 of
+them but moves the conflicts, so the bank rule would have to be derived
+again.

@@ -164,18 +164,27 @@ foreach port $est_ports {
 
 # Reports at the north end of the east edge, AHB below them
 set rpt_low [expr {$die_height - 42.0}]
-set_io_pin_constraint -pin_names [get_ports rpt_*] \
+set_io_pin_constraint -pin_names [get_ports {rpt_tdata* rpt_tlast rpt_tvalid}] \
     -region right:$rpt_low-[expr {$die_height - $pin_corner_gap}]
+
+# rpt_tready starts the pipe_en tree, whose root lies south-west of the
+# report pins, so it takes the southern end of their range
+set pin_length 0.084
+place_pin -pin_name rpt_tready -layer $pin_layer_horizontal -pin_size [list $pin_length 0.024] \
+    -location [list [expr {$die_width - $pin_length / 2}] [snap_to_track $rpt_low 0.012 0.048]]
+
 set_io_pin_constraint -pin_names [get_ports h*] \
     -region right:$pin_corner_gap-[expr {$rpt_low - 2.0}]
 
-# Clock, reset and scan pins in the gaps between the macro pairs
-lassign [lindex $pair_gaps 0] low high
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_en test_mode}] -region bottom:$low-$high
-lassign [lindex $pair_gaps 1] low high
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:$low-$high
-lassign [lindex $pair_gaps 2] low high
-set_io_pin_constraint -pin_names [get_ports scan_out*] -region bottom:$low-$high
+# Clock, reset and scan pins in the gaps between the macro pairs. The pin
+# placer may centre a pin on the end of its region, so each region stands
+# 0.1 um clear of the macros.
+set gap_inset 0.1
+foreach gap $pair_gaps pins {{scan_in* scan_en test_mode} {clk rst_n} scan_out*} {
+    lassign $gap low high
+    set_io_pin_constraint -pin_names [get_ports $pins] \
+        -region bottom:[expr {$low + $gap_inset}]-[expr {$high - $gap_inset}]
+}
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

@@ -158,10 +158,42 @@ global_connect
 # thousands of loads on the port. It is freed for repair so that it gets a
 # buffer tree, and held again for the reports.
 unset_case_analysis [get_ports scan_en]
+set_max_fanout $scan_enable_fanout_max [current_design]
 estimate_parasitics -placement
 repair_design
-detailed_placement
 set_case_analysis 0 [get_ports scan_en]
+
+unset_dont_use $repair_extra_cells
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $repair_margin_ps -repair_tns $repair_tns_percent
+
+# The pipe_en tree is kept in LVT, so the SLVT cells that setup repair chose
+# on the paths from rpt_tready to the clock-gate enables go back to LVT
+set clock_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
+set from_ready [dict create]
+foreach cell [get_fanout -from [get_ports rpt_tready] -only_cells] {
+    dict set from_ready [get_full_name $cell] 1
+}
+set swapped_to_lvt 0
+foreach cell [get_fanin -to $clock_gate_enables -only_cells] {
+    set name [get_full_name $cell]
+    if {$name eq "" || ![dict exists $from_ready $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+        continue
+    }
+    set lvt_master [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$lvt_master ne "NULL"} {
+        $inst swapMaster $lvt_master
+        incr swapped_to_lvt
+    }
+}
+puts "pipe_en tree: $swapped_to_lvt cells back to LVT"
+
+detailed_placement
 check_placement -verbose
 report_design_area
 
@@ -170,19 +202,26 @@ report_design_area
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+set timing_report $build_dir/2_place_timing.rpt
+report_wns > $timing_report
+report_tns >> $timing_report
+report_worst_slack -min >> $timing_report
+report_tns -min >> $timing_report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $timing_report
+
+report_checks -from [get_ports rpt_tready] -to $clock_gate_enables -group_path_count 10 -format end >> $timing_report
+report_checks -from [get_ports rpt_tready] -to $clock_gate_enables -format full -fields {fanout capacitance slew} >> $timing_report
+set enable_path [find_timing_paths -from [get_ports rpt_tready] -to $clock_gate_enables -path_delay max]
+set enable_slack [get_property $enable_path slack]
+
+set symstore_macros [get_cells -hierarchical -filter "ref_name == $macro_master && full_name =~ *u_symstore*"]
+report_checks -from $symstore_macros -format full -fields {fanout capacitance slew} >> $timing_report
+
 report_wns
 report_tns
 report_worst_slack -min
-
-set clock_gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]
-puts "rpt_tready to clock-gate enables ([llength $clock_gate_enables] gates)"
-report_checks -from [get_ports rpt_tready] -to $clock_gate_enables -format full -fields {fanout capacitance}
-
-set symstore_macros [get_cells -hierarchical -filter "ref_name == $macro_master && full_name =~ *u_symstore*"]
-puts "symbol-store read path"
-report_checks -from $symstore_macros -format full
-
-report_checks -path_delay max -group_path_count 5 -format end
+puts [format "rpt_tready to %d clock-gate enables: slack %.1f ps" [llength $clock_gate_enables] $enable_slack]
 
 # -----------------------------------------------------------------------------
 # Database
@@ -199,6 +238,35 @@ set failures {}
 
 if {$unmatched > 0} {
     lappend failures "$unmatched constraints match nothing"
+}
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_wns < $place_wns_target_ps} {
+    lappend failures [format "setup WNS %.1f ps is below the target of %.1f ps" $setup_wns $place_wns_target_ps]
+}
+
+set slvt_cells 0
+set std_cells  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr std_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $std_cells}]
+puts [format "SLVT: %d of %d cells, %.1f%%" $slvt_cells $std_cells $slvt_share]
+if {$slvt_share > $slvt_share_max} {
+    lappend failures [format "SLVT share %.1f%% is over %.1f%%" $slvt_share $slvt_share_max]
+}
+
+# Ideal clocks leave out the clock-gate clock lead of the pipe_en budget
+if {$enable_slack < $enable_slack_min_ps} {
+    lappend failures [format "rpt_tready reaches the clock-gate enables with %.1f ps of slack, under %.1f" \
+        $enable_slack $enable_slack_min_ps]
 }
 
 tee -quiet -variable setup_log {check_setup -unconstrained_endpoints -verbose}

@@ -34,7 +34,8 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend liberty_files $lib_dir/$macro_master.lib
 
-# DFFHQx4 has no scan twin, and SLVT is kept for hand-picked paths (28% cap)
+# DFFHQx4 has no scan twin. SLVT is left to synthesis and to setup repair
+# after placement, under the cap of 28% of the cells.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
 
 set site                asap7sc7p5t
@@ -46,10 +47,10 @@ set tap_distance        25.0
 # -----------------------------------------------------------------------------
 
 # Outline: 2:1, north-west notch of 35% x 40% for the FFT output buffer
-set die_width           272.160
-set die_height          136.080
-set notch_width         95.256
-set notch_height        54.540
+set die_width           279.180
+set die_height          139.590
+set notch_width         97.740
+set notch_height        55.890
 set core_margin         1.080
 set target_utilization  54.0
 set utilization_placed_min 50.0
@@ -103,3 +104,8 @@ set scan_enable_fanout_max 64
 
 set place_density       0.62
 set place_wns_target_ps -44.0
+set repair_margin_ps    40.0
+set repair_tns_percent  100
+set repair_extra_cells  *_ASAP7_75t_SL
+set slvt_share_max      28.0
+set enable_slack_min_ps 40.0

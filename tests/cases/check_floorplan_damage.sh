@@ -21,8 +21,9 @@ sed '0,/\(u_fstate[^ ]*u_macro fakeram_256x128 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;
     "$def" > "$work/rotated_macro.def"
 
 # sym_tdata[5] moved from the notch to the east edge
-awk '/^ *- sym_tdata\[5\] / { moving = 1 }
-     moving && /(FIXED|PLACED) \(/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 272100 60000 )"); moving = 0 }
+east=$(grep -m1 '^DIEAREA' "$def" | grep -o '[0-9]\+' | sort -n | tail -1)
+awk -v x=$((east - 60)) '/^ *- sym_tdata\[5\] / { moving = 1 }
+     moving && /(FIXED|PLACED) \(/ { sub(/\( [0-9]+ [0-9]+ \)/, "( " x " 60000 )"); moving = 0 }
      { print }' "$def" > "$work/pin_on_east_edge.def"
 
 passed=0
