@@ -675,18 +675,18 @@ supply pins are the M9 straps. Signals route on M2 to M7.
 
 .. table:: Power grid
 
-   =====  ===========  =========  ==========================================
-   Layer  Width (um)   Pitch (um) Use
-   =====  ===========  =========  ==========================================
-   M1     0.018        0.54       Followpin rails
-   M2     0.018        0.54       Followpin rails
-   M5     0.120        5.40       Straps over the cells
-   M5     0.120        4.32       Macro grid over the SRAMs' M4 supply pins
-   M6     0.288        10.80      Straps
-   M7     0.544        21.60      Straps
-   M8     1.600        10.80      Straps, no signals
-   M9     1.600        10.80      Straps, no signals, block supply pins
-   =====  ===========  =========  ==========================================
+   =====  ===========  ==========  ==========================================
+   Layer  Width (um)   Pitch (um)  Use
+   =====  ===========  ==========  ==========================================
+   M1     0.018        0.54        Followpin rails
+   M2     0.018        0.54        Followpin rails
+   M5     0.120        5.40        Straps over the cells
+   M5     0.120        4.32        Macro grid over the SRAMs' M4 supply pins
+   M6     0.288        10.80       Straps
+   M7     0.544        21.60       Straps
+   M8     1.600        10.80       Straps, no signals
+   M9     1.600        10.80       Straps, no signals, block supply pins
+   =====  ===========  ==========  ==========================================
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 a cut pitch of 0.114 um, because the default via arrays break the
