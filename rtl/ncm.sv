@@ -124,6 +124,8 @@ module ncm (
   ncm_regs u_regs (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
+    .stage_en       (stage_en),
+    .scan_en        (scan_en),
     .bridge_req     (bridge_req),
     .bridge_addr    (bridge_addr),
     .bridge_write   (bridge_write),
@@ -275,7 +277,6 @@ module ncm (
     .clk             (clk),
     .rst_sync_n      (rst_sync_n),
     .stage_en        (stage_en),
-    .pipe_en         (pipe_en),
     .scan_en         (scan_en),
     .cell_enable     (cell_enable),
     .cell_carrier    (cell_carrier),

@@ -119,12 +119,20 @@ module ncm_capture (
   assign ends_well = sym_last & est_last & (beat == 9'(LAST_BEAT));
   assign misframed = (sym_last | est_last | (beat == 9'(LAST_BEAT))) & ~ends_well;
 
-  assign sym_take = pipe_en & sym_valid & (sym_drop | joined);
-  assign est_take = pipe_en & est_valid & (est_drop | joined);
+  // The front registers and the status flags run on the tick clock and take
+  // the events without pipe_en. Only the skid handshakes carry it.
+  logic sym_want;
+  logic est_want;
+
+  assign sym_want = sym_valid & (sym_drop | joined);
+  assign est_want = est_valid & (est_drop | joined);
+
+  assign sym_take = pipe_en & sym_want;
+  assign est_take = pipe_en & est_want;
 
   // Tag difference 1 or 2 puts the estimates behind, 3 the symbols
-  assign align_error = pipe_en & ready_to_start & (tag_diff != 2'd0);
-  assign frame_error = pipe_en & joined & misframed;
+  assign align_error = ready_to_start & (tag_diff != 2'd0);
+  assign frame_error = joined & misframed;
 
   logic   front_clk;
   phase_t phase_next;
@@ -177,12 +185,12 @@ module ncm_capture (
       if (joined && ends_well) begin
         fill_buffer <= ~fill_buffer;
       end
-      if (sym_take && sym_drop && sym_last) begin
+      if (sym_want && sym_drop && sym_last) begin
         sym_drop <= 1'b0;
       end else if ((align_error && tag_diff == 2'd3) || (frame_error && !sym_last)) begin
         sym_drop <= 1'b1;
       end
-      if (est_take && est_drop && est_last) begin
+      if (est_want && est_drop && est_last) begin
         est_drop <= 1'b0;
       end else if ((align_error && tag_diff != 2'd3) || (frame_error && !est_last)) begin
         est_drop <= 1'b1;
@@ -198,20 +206,28 @@ module ncm_capture (
 
   assign pci = serv_pci[sym_user[10:9]];
 
-  assign meta_write   = pipe_en & setup_start;
+  // Symbol store takes meta_write and commit on its tick clock
+  assign meta_write   = setup_start;
   assign meta_buffer  = fill_buffer;
   assign meta_carrier = sym_user[10:9];
   assign meta_slot    = sym_user[8:4];
   assign meta_symbol  = sym_user[3:0];
 
-  // Serving-cell CRS lies on the subcarriers with k mod 3 = N_ID mod 3
+  // Serving-cell CRS lies on the subcarriers with k mod 3 = N_ID mod 3. The
+  // residue is taken of every carrier's entry, ahead of the carrier select.
+  logic [3:0][1:0] pci_residue;
+
+  for (genvar c = 0; c < 4; c++) begin : g_residue
+    assign pci_residue[c] = 2'(serv_pci[c] % 9'd3);
+  end
+
   ncm_pipe_reg #(
     .WIDTH (2)
   ) u_serving_shift (
     .clk         (clk),
     .enable      (stage_en),
     .test_enable (scan_en),
-    .d           (setup_start ? 2'(pci % 9'd3) : serving_shift),
+    .d           (setup_start ? pci_residue[sym_user[10:9]] : serving_shift),
     .q           (serving_shift)
   );
 
@@ -225,7 +241,7 @@ module ncm_capture (
   logic         c1_first;
   logic         c1_last;
   logic [127:0] c1_sym;
-  logic [127:0] c1_est;
+  logic [135:0] c1_est;
   logic [8:0]   c1_k;
   logic         c1_crs;
   logic         c1_second;
@@ -235,14 +251,30 @@ module ncm_capture (
   assign beat_accept = joined & ~misframed;
   assign beat_mod3   = 2'(beat_phase % 4'd3);
 
+  // Estimate sum and difference
+  // The chips only pick and negate one of e_I + e_Q and e_I - e_Q, so both
+  // are formed ahead of the chips and stage 2 keeps a single add.
+  logic [135:0] est_pair;
+
+  for (genvar a = 0; a < 4; a++) begin : g_est_pair
+    logic signed [16:0] est_i;
+    logic signed [16:0] est_q;
+
+    assign est_i = 17'(signed'(est_data[32*a+16 +: 16]));
+    assign est_q = 17'(signed'(est_data[32*a +: 16]));
+
+    assign est_pair[34*a+17 +: 17] = est_i + est_q;
+    assign est_pair[34*a +: 17]    = est_i - est_q;
+  end
+
   ncm_pipe_reg #(
-    .WIDTH (269)
+    .WIDTH (277)
   ) u_c1 (
     .clk         (clk),
     .enable      (stage_en),
     .test_enable (scan_en),
     .d           ({sym_data,
-                   est_data,
+                   est_pair,
                    beat,
                    beat_mod3 == serving_shift,
                    beat_phase >= 4'd6,
@@ -301,22 +333,40 @@ module ncm_capture (
   assign chip_a = c1_second ? chips[2] : chips[0];
   assign chip_b = c1_second ? chips[3] : chips[1];
 
-  // clean_I = y_I - a e_I + b e_Q, clean_Q = y_Q - a e_Q - b e_I
+  // Term selection
+  // clean_I = y_I - a e_I + b e_Q takes +-(e_I + e_Q) where the chips differ
+  // and +-(e_I - e_Q) where they are equal, clean_Q the other one. A negated
+  // term enters inverted with a carry in.
+  logic difference_i;
+  logic difference_q;
+  logic negate_i;
+  logic negate_q;
+
+  assign difference_i = ~(chip_a ^ chip_b);
+  assign difference_q = chip_a ^ chip_b;
+  assign negate_i     = ~chip_a;
+  assign negate_q     = ~chip_b;
+
   for (genvar a = 0; a < 4; a++) begin : g_clean
     logic signed [17:0] y_i;
     logic signed [17:0] y_q;
-    logic signed [17:0] e_i;
-    logic signed [17:0] e_q;
+    logic signed [16:0] est_sum;
+    logic signed [16:0] est_difference;
+    logic signed [17:0] term_i;
+    logic signed [17:0] term_q;
     logic signed [17:0] sum_i;
     logic signed [17:0] sum_q;
 
-    assign y_i = widen(c1_sym[32*a+16 +: 16]);
-    assign y_q = widen(c1_sym[32*a +: 16]);
-    assign e_i = widen(c1_est[32*a+16 +: 16]);
-    assign e_q = widen(c1_est[32*a +: 16]);
+    assign y_i            = widen(c1_sym[32*a+16 +: 16]);
+    assign y_q            = widen(c1_sym[32*a +: 16]);
+    assign est_sum        = c1_est[34*a+17 +: 17];
+    assign est_difference = c1_est[34*a +: 17];
 
-    assign sum_i = y_i + (chip_a ? e_i : -e_i) + (chip_b ? -e_q : e_q);
-    assign sum_q = y_q + (chip_a ? e_q : -e_q) + (chip_b ? e_i : -e_i);
+    assign term_i = 18'(difference_i ? est_difference : est_sum);
+    assign term_q = 18'(difference_q ? est_difference : est_sum);
+
+    assign sum_i = y_i + (term_i ^ {18{negate_i}}) + 18'(negate_i);
+    assign sum_q = y_q + (term_q ^ {18{negate_q}}) + 18'(negate_q);
 
     assign clean[32*a+16 +: 16] = c1_crs ? saturate(sum_i) : c1_sym[32*a+16 +: 16];
     assign clean[32*a +: 16]    = c1_crs ? saturate(sum_q) : c1_sym[32*a +: 16];
@@ -458,7 +508,7 @@ module ncm_capture (
   );
 
   // The buffer becomes full once its last beat is in the accumulator
-  assign commit          = pipe_en & r4_valid & r4_last;
+  assign commit          = r4_valid & r4_last;
   assign commit_buffer   = r4_buffer;
   assign commit_rssi     = rssi_next;
   assign commit_rssi_sat = rssi_sat_next;

@@ -87,8 +87,7 @@ module ncm_datapath #(
   // Time filter
   logic         new_valid;
   logic         new_cell_last;
-  logic [127:0] new_state;
-  logic [127:0] held_state;
+  logic [63:0]  square_operand;
 
   ncm_tfilter u_tfilter (
     .clk             (clk),
@@ -106,8 +105,7 @@ module ncm_datapath #(
     .state_data      (state_data),
     .new_valid       (new_valid),
     .new_cell_last   (new_cell_last),
-    .new_state       (new_state),
-    .held_state      (held_state),
+    .square_operand  (square_operand),
     .upd_valid       (upd_valid),
     .upd_pair_addr   (upd_pair_addr),
     .upd_data        (upd_data),
@@ -125,8 +123,7 @@ module ncm_datapath #(
     .scan_en       (scan_en),
     .new_valid     (new_valid),
     .new_cell_last (new_cell_last),
-    .new_state     (new_state),
-    .held_state    (held_state),
+    .operand       (square_operand),
     .rsrp          (rsrp),
     .rsrp_valid    (rsrp_valid)
   );

@@ -67,6 +67,7 @@ module ncm_dirgen (
   logic signed [24:0] angle_bias;
   logic [14:0]        angle_z3;
   logic [13:0]        angle_z3_q;
+  logic               sign_3;
 
   assign angle_bias = residual[13] ? BIAS_NEGATIVE : BIAS_POSITIVE;
   assign angle_wide = $signed(residual) * 25'sd3217 + angle_bias;
@@ -79,7 +80,7 @@ module ncm_dirgen (
     .enable      (stage_en),
     .test_enable (scan_en),
     .d           ({~angle_z3[14], ~angle_wide[24], angle_z3[13:0]}),
-    .q           ({direction[3], direction[2], angle_z3_q})
+    .q           ({sign_3, direction[2], angle_z3_q})
   );
 
   // Stages 3 and 4, then binary-to-bipolar bits
@@ -88,7 +89,7 @@ module ncm_dirgen (
   logic [17:4] bits_d;
   logic [17:4] bits_q;
 
-  assign angle_z4 = direction[3] ? angle_z3_q - 14'd8150 : angle_z3_q + 14'd8150;
+  assign angle_z4 = sign_3 ? angle_z3_q - 14'd8150 : angle_z3_q + 14'd8150;
   assign angle_z5 = angle_z4[13] ? angle_z4[12:0] + 13'd4091 : angle_z4[12:0] - 13'd4091;
 
   assign bits_d[4] = ~angle_z4[13];
@@ -99,18 +100,21 @@ module ncm_dirgen (
   end
 
   ncm_pipe_reg #(
-    .WIDTH (14)
+    .WIDTH (15)
   ) u_bits (
     .clk         (clk),
     .enable      (stage_en),
     .test_enable (scan_en),
-    .d           (bits_d),
-    .q           (bits_q)
+    .d           ({bits_d, sign_3}),
+    .q           ({bits_q, direction[3]})
   );
 
-  assign direction[5:4] = bits_q[5:4];
-
   // Skew for later rotator stages
+  // Micro-rotations 2 to 5 take one tick each and 6 to 17 two per tick.
+  // Against two per tick throughout, directions 3 and 4 are held one tick
+  // longer and 5 to 17 two ticks longer.
+  logic [17:4]  late_1;
+  logic [17:5]  late_2;
   logic [17:6]  skew_1;
   logic [17:8]  skew_2;
   logic [17:10] skew_3;
@@ -119,12 +123,25 @@ module ncm_dirgen (
   logic [17:16] skew_6;
 
   ncm_pipe_reg #(
+    .WIDTH (27)
+  ) u_late (
+    .clk         (clk),
+    .enable      (stage_en),
+    .test_enable (scan_en),
+    .d           ({bits_q, late_1[17:5]}),
+    .q           ({late_1, late_2})
+  );
+
+  assign direction[4] = late_1[4];
+  assign direction[5] = late_2[5];
+
+  ncm_pipe_reg #(
     .WIDTH (42)
   ) u_skew (
     .clk         (clk),
     .enable      (stage_en),
     .test_enable (scan_en),
-    .d           ({bits_q[17:6], skew_1[17:8], skew_2[17:10], skew_3[17:12], skew_4[17:14], skew_5[17:16]}),
+    .d           ({late_2[17:6], skew_1[17:8], skew_2[17:10], skew_3[17:12], skew_4[17:14], skew_5[17:16]}),
     .q           ({skew_1, skew_2, skew_3, skew_4, skew_5, skew_6})
   );
 

@@ -18,9 +18,11 @@ module ncm_divider (
   // Step control
   // ==========================================================================
 
-  // The start step compares RSRP with RSSI and decides saturation, which also
-  // covers RSSI = 0. Steps 1 to 17 then form floor(2^17 RSRP / RSSI).
-  localparam logic [4:0] STEPS = 5'd17;
+  // The start step compares RSRP with RSSI for saturation, which also covers
+  // RSSI = 0, and forms the first bit of floor(2^17 RSRP / RSSI) beside it.
+  // Steps 1 to 16 form the other bits. done rises with the last step,
+  // because report beat 0 carries no quotient.
+  localparam logic [4:0] STEPS = 5'd16;
 
   logic       control_clk;
   logic [4:0] count;
@@ -45,7 +47,7 @@ module ncm_divider (
       end else if (busy) begin
         count <= (count == STEPS) ? 5'd0 : count + 5'd1;
       end
-      done <= count == STEPS;
+      done <= count == STEPS - 5'd1;
     end
   end
 
@@ -56,12 +58,14 @@ module ncm_divider (
   logic [40:0] candidate;
   logic [41:0] difference;
   logic        fits;
+  logic        at_least;
   logic [39:0] remainder;
   logic [16:0] bits;
   logic        saturated;
 
-  assign candidate  = busy ? {remainder, 1'b0} : {1'b0, dividend};
+  assign candidate  = busy ? {remainder, 1'b0} : {dividend, 1'b0};
   assign difference = {1'b0, candidate} - {2'b00, divisor};
+  assign at_least   = dividend >= divisor;
   assign fits       = ~difference[41];
 
   ncm_pipe_reg #(
@@ -71,8 +75,8 @@ module ncm_divider (
     .enable      (stage_en),
     .test_enable (scan_en),
     .d           ({fits ? difference[39:0] : candidate[39:0],
-                   busy ? {bits[15:0], fits} : bits,
-                   start ? fits : saturated}),
+                   (busy | start) ? {bits[15:0], fits} : bits,
+                   start ? at_least : saturated}),
     .q           ({remainder, bits, saturated})
   );
 

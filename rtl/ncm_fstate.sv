@@ -124,20 +124,33 @@ module ncm_fstate (
 
   logic        measuring;
   logic [15:0] cycle_count;
+  logic        count_clk;
 
-  assign symbol_started = pipe_en & re_valid & re_symbol_first;
+  assign symbol_started = re_valid & re_symbol_first;
   assign symbol_retired = buffer_last;
   assign symbol_cycles  = (&cycle_count) ? cycle_count : cycle_count + 16'd1;
 
+  // The count runs on every cycle while measuring and waits for a tick
+  // otherwise. A symbol never starts while the previous one is measured, so
+  // the start needs no pipe_en.
+  ncm_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (stage_en | measuring),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // The count includes both the first read and the last write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_sync_n) begin
       measuring   <= 1'b0;
       cycle_count <= '0;
-    end else if (symbol_started) begin
-      measuring   <= 1'b1;
-      cycle_count <= 16'd1;
-    end else if (measuring) begin
+    end else if (!measuring) begin
+      if (symbol_started) begin
+        measuring   <= 1'b1;
+        cycle_count <= 16'd1;
+      end
+    end else begin
       measuring   <= ~symbol_retired;
       cycle_count <= symbol_cycles;
     end

@@ -9,27 +9,16 @@ module ncm_power (
   input  logic         scan_en,
   input  logic         new_valid,
   input  logic         new_cell_last,
-  input  logic [127:0] new_state,
-  input  logic [127:0] held_state,
+  input  logic [63:0]  operand,
   output logic [39:0]  rsrp,
   output logic         rsrp_valid
 );
 
-  // ==========================================================================
-  // Component select
-  // ==========================================================================
-
-  // Pairs arrive at most every second tick, so four squarers take the I
-  // components in the tick of new_valid and the Q components of the same
-  // state, now one stage further on, in the next tick.
-  logic        valid_q;
-  logic        last_q;
-  logic        control_clk;
-  logic [63:0] operand;
-
-  for (genvar a = 0; a < 4; a++) begin : g_select
-    assign operand[16*a +: 16] = new_valid ? new_state[32*a+16 +: 16] : held_state[32*a +: 16];
-  end
+  // Four squarers take the I components in the tick of new_valid and the Q
+  // components of the same state in the next tick.
+  logic valid_q;
+  logic last_q;
+  logic control_clk;
 
   // ==========================================================================
   // Partial squares
@@ -70,21 +59,23 @@ module ncm_power (
   // Half-pair term
   // ==========================================================================
 
-  // |v| stays within 26,981, so four squares sum below 2^32.
-  logic [31:0] term_d;
-  logic [31:0] term;
+  // |v| stays within 26,981, so two squares sum below 2^31. Antennas 0 and 1
+  // and antennas 2 and 3 are summed apart, and the accumulator adds both, to
+  // keep six rows in this tick.
+  logic [63:0] term_d;
+  logic [63:0] term;
 
   always_comb begin
     term_d = '0;
     for (int c = 0; c < 4; c++) begin
-      term_d = term_d + {partial[47*c+32 +: 15], 16'b0};
-      term_d = term_d + 32'(signed'({partial[47*c+16 +: 16], 9'b0}));
-      term_d = term_d + partial[47*c +: 16];
+      term_d[32*(c/2) +: 32] = term_d[32*(c/2) +: 32] + {partial[47*c+32 +: 15], 16'b0};
+      term_d[32*(c/2) +: 32] = term_d[32*(c/2) +: 32] + 32'(signed'({partial[47*c+16 +: 16], 9'b0}));
+      term_d[32*(c/2) +: 32] = term_d[32*(c/2) +: 32] + partial[47*c +: 16];
     end
   end
 
   ncm_pipe_reg #(
-    .WIDTH (32)
+    .WIDTH (64)
   ) u_term (
     .clk         (clk),
     .enable      (stage_en),
@@ -105,7 +96,7 @@ module ncm_power (
   logic [39:0] accumulator;
   logic        accumulator_clk;
 
-  assign total = accumulator + 40'(term);
+  assign total = accumulator + 40'(term[31:0]) + 40'(term[63:32]);
 
   ncm_clock_gate u_control_gate (
     .clk         (clk),

@@ -5,6 +5,8 @@
 module ncm_regs (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              stage_en,
+  input  logic              scan_en,
   input  logic              bridge_req,
   input  logic [9:0]        bridge_addr,
   input  logic              bridge_write,
@@ -104,26 +106,13 @@ module ncm_regs (
   logic [31:0] conflicts;
   logic [31:0] symbols;
 
-  // A new event wins over a clear, a clear wins over a count
+  // A clear wins over a count
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      status_frame <= 1'b0;
-      status_align <= 1'b0;
-      cycles       <= '0;
-      cycles_max   <= '0;
-      conflicts    <= '0;
-      symbols      <= '0;
+      cycles     <= '0;
+      cycles_max <= '0;
+      conflicts  <= '0;
     end else begin
-      if (frame_error) begin
-        status_frame <= 1'b1;
-      end else if (write_status && bridge_wdata[0]) begin
-        status_frame <= 1'b0;
-      end
-      if (align_error) begin
-        status_align <= 1'b1;
-      end else if (write_status && bridge_wdata[1]) begin
-        status_align <= 1'b0;
-      end
       if (symbol_retired) begin
         cycles <= symbol_cycles;
       end
@@ -137,11 +126,75 @@ module ncm_regs (
       end else if (conflict) begin
         conflicts <= conflicts + 32'd1;
       end
-      if (write_symbols) begin
-        symbols <= '0;
-      end else if (symbol_started) begin
-        symbols <= symbols + 32'd1;
+    end
+  end
+
+  // Status flags
+  // The error events hold in a tick, and pipe_en is kept off the data pins.
+  // Each flag is the difference of an event bit on the tick clock and a
+  // clear bit on the free clock. An event in the cycle of a clear still
+  // wins, because it then inverts the event bit.
+  logic [1:0] status_event;
+  logic [1:0] status_clear;
+  logic [1:0] status_hit;
+  logic [1:0] status_wipe;
+  logic       tick_clk;
+
+  assign status_hit  = {align_error, frame_error};
+  assign status_wipe = {2{write_status}} & bridge_wdata[1:0];
+
+  ncm_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (stage_en),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    if (!rst_sync_n) begin
+      status_event <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        if (status_hit[f]) begin
+          status_event[f] <= status_wipe[f] ? ~status_event[f] : ~status_clear[f];
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      status_clear <= '0;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        if (status_wipe[f]) begin
+          status_clear[f] <= status_event[f];
+        end
+      end
+    end
+  end
+
+  assign {status_align, status_frame} = status_event ^ status_clear;
+
+  // Symbol count
+  // symbol_started holds in a tick, so the count runs on the tick clock.
+  // The clear wins and opens the gate for itself.
+  logic symbols_clk;
+
+  ncm_clock_gate u_symbols_gate (
+    .clk         (clk),
+    .enable      (stage_en | write_symbols),
+    .test_enable (scan_en),
+    .gated_clk   (symbols_clk)
+  );
+
+  always_ff @(posedge symbols_clk) begin
+    if (!rst_sync_n) begin
+      symbols <= '0;
+    end else if (write_symbols) begin
+      symbols <= '0;
+    end else if (symbol_started) begin
+      symbols <= symbols + 32'd1;
     end
   end
 
@@ -157,7 +210,6 @@ module ncm_regs (
       cell_kf      <= '0;
       cell_pci     <= '0;
       cell_step    <= '0;
-      cell_restart <= '1;
     end else begin
       if (write_serv) begin
         serv_pci[bridge_addr[1:0]] <= bridge_wdata[8:0];
@@ -171,17 +223,41 @@ module ncm_regs (
       if (write_cell && bridge_addr[0]) begin
         cell_step[entry] <= bridge_wdata[15:0];
       end
+    end
+  end
 
-      // A write in the preload cycle keeps the flag for the next pass
+  // Restart flags
+  // As with the status flags, a flag is the difference of a write bit on the
+  // free clock and a preload bit on the tick clock. A write in the preload
+  // cycle holds the preload bit, which keeps the flag for the next pass.
+  logic [15:0] restart_written;
+  logic [15:0] restart_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      restart_written <= '1;
+    end else begin
       for (int e = 0; e < 16; e++) begin
         if (write_cell && entry == 4'(e)) begin
-          cell_restart[e] <= 1'b1;
-        end else if (preload && preload_cell == 4'(e)) begin
-          cell_restart[e] <= 1'b0;
+          restart_written[e] <= ~restart_taken[e];
         end
       end
     end
   end
+
+  always_ff @(posedge tick_clk) begin
+    if (!rst_sync_n) begin
+      restart_taken <= '0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        if (preload && preload_cell == 4'(e) && !(write_cell && entry == 4'(e))) begin
+          restart_taken[e] <= restart_written[e];
+        end
+      end
+    end
+  end
+
+  assign cell_restart = restart_written ^ restart_taken;
 
   // ---------------------------------------------------------------------------
   // Read data

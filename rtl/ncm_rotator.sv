@@ -12,61 +12,66 @@ module ncm_rotator (
   output logic [35:0] rotated
 );
 
+  // First-stage controls
+  // quadrant already holds the chip, the quadrant and micro-rotation 0, whose
+  // product is 2 j^p, so micro-rotation 1 on the turned sample is
+  // x = +-2 p +- q and y = +-2 q +- p, with (p, q) the sample, swapped for an
+  // odd quadrant. The signs are decoded here, ahead of the input register.
+  logic swap;
+  logic negate_xp;
+  logic negate_xq;
+  logic negate_yq;
+  logic negate_yp;
+
+  assign swap      = quadrant[0];
+  assign negate_xp = quadrant[1] ^ quadrant[0];
+  assign negate_xq = quadrant[1] ^ direction[1];
+  assign negate_yq = quadrant[1];
+  assign negate_yp = quadrant[1] ^ quadrant[0] ^ ~direction[1];
+
   // Direction input register
-  logic [1:0]  quadrant_q;
-  logic [17:1] direction_q;
+  logic        swap_q;
+  logic        negate_xp_q;
+  logic        negate_xq_q;
+  logic        negate_yq_q;
+  logic        negate_yp_q;
+  logic [17:2] direction_q;
 
   ncm_pipe_reg #(
-    .WIDTH (19)
+    .WIDTH (21)
   ) u_direction (
     .clk         (clk),
     .enable      (stage_en),
     .test_enable (scan_en),
-    .d           ({quadrant, direction}),
-    .q           ({quadrant_q, direction_q})
+    .d           ({swap, negate_xp, negate_xq, negate_yq, negate_yp, direction[17:2]}),
+    .q           ({swap_q, negate_xp_q, negate_xq_q, negate_yq_q, negate_yp_q, direction_q})
   );
 
-  // Quadrant turn
-  // quadrant_q already holds the chip, the quadrant and micro-rotation 0,
-  // whose product is 2 j^p, so only a swap and a negation are left.
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-  logic signed [16:0] turned_i;
-  logic signed [16:0] turned_q;
-
-  assign sample_i = sample[31:16];
-  assign sample_q = sample[15:0];
-
-  always_comb begin
-    case (quadrant_q)
-      2'd0: begin
-        turned_i = sample_i;
-        turned_q = sample_q;
-      end
-      2'd1: begin
-        turned_i = -sample_q;
-        turned_q = sample_i;
-      end
-      2'd2: begin
-        turned_i = -sample_i;
-        turned_q = -sample_q;
-      end
-      default: begin
-        turned_i = sample_q;
-        turned_q = -sample_i;
-      end
-    endcase
-  end
-
   // Micro-rotation 1
-  // x1 and y1 are even, so sh_1 is exact and returns the turned value.
+  // A negated operand enters inverted, and its +1 joins the small third row.
+  logic [15:0]        sample_p;
+  logic [15:0]        sample_q;
+  logic [17:0]        twice_p;
+  logic [17:0]        twice_q;
+  logic [17:0]        once_p;
+  logic [17:0]        once_q;
   logic signed [17:0] x_value [2:18];
   logic signed [17:0] y_value [2:18];
   logic signed [17:0] x_first;
   logic signed [17:0] y_first;
 
-  assign x_first = direction_q[1] ? 18'(turned_i * 2) - turned_q : 18'(turned_i * 2) + turned_q;
-  assign y_first = direction_q[1] ? 18'(turned_q * 2) + turned_i : 18'(turned_q * 2) - turned_i;
+  assign sample_p = swap_q ? sample[15:0] : sample[31:16];
+  assign sample_q = swap_q ? sample[31:16] : sample[15:0];
+
+  assign twice_p = {sample_p[15], sample_p, 1'b0};
+  assign twice_q = {sample_q[15], sample_q, 1'b0};
+  assign once_p  = {{2{sample_p[15]}}, sample_p};
+  assign once_q  = {{2{sample_q[15]}}, sample_q};
+
+  assign x_first = (twice_p ^ {18{negate_xp_q}}) + (once_q ^ {18{negate_xq_q}})
+                 + {16'b0, negate_xp_q & negate_xq_q, negate_xp_q ^ negate_xq_q};
+  assign y_first = (twice_q ^ {18{negate_yq_q}}) + (once_p ^ {18{negate_yp_q}})
+                 + {16'b0, negate_yq_q & negate_yp_q, negate_yq_q ^ negate_yp_q};
 
   ncm_pipe_reg #(
     .WIDTH (36)
@@ -78,11 +83,11 @@ module ncm_rotator (
     .q           ({x_value[2], y_value[2]})
   );
 
-  // Micro-rotations 2 to 17, two per tick
+  // Micro-rotations 2 to 5, one per tick, then 6 to 17, two per tick
   // sh_i(v) = (v >>> i) + v[i-1], and the subtraction of it is folded into
   // one adder as the inverted operand plus the inverted rounding bit.
   for (genvar i = 2; i <= 17; i++) begin : g_micro
-    localparam bit REGISTERED = (i % 2) == 1;
+    localparam bit REGISTERED = (i <= 5) || ((i % 2) == 1);
 
     logic               sign;
     logic               round_x;

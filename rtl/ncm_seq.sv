@@ -6,7 +6,6 @@ module ncm_seq (
   input  logic              clk,
   input  logic              rst_sync_n,
   input  logic              stage_en,
-  input  logic              pipe_en,
   input  logic              scan_en,
   input  logic [15:0]       cell_enable,
   input  logic [15:0][1:0]  cell_carrier,
@@ -87,7 +86,8 @@ module ncm_seq (
     end
   end
 
-  assign preload      = pipe_en & searching & found;
+  // The cell table takes the preload on its tick clock
+  assign preload      = searching & found;
   assign preload_cell = found_cell;
 
   logic        next_load;
@@ -255,13 +255,23 @@ module ncm_seq (
   end
 
   // Cleared by the filter-state write of the last pair, which may retire in a
-  // stall cycle, so this flag runs on the free clock
-  always_ff @(posedge clk) begin
+  // stall cycle, so this flag is clocked in ticks and in that cycle. The
+  // clear wins, so the set needs no pipe_en.
+  logic drain_clk;
+
+  ncm_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (stage_en | symbol_retired),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     if (!rst_sync_n) begin
       draining <= 1'b0;
     end else if (symbol_retired) begin
       draining <= 1'b0;
-    end else if (pipe_en && phase == WAIT_GOLD && gold_ready) begin
+    end else if (phase == WAIT_GOLD && gold_ready) begin
       draining <= 1'b1;
     end
   end
@@ -325,7 +335,8 @@ module ncm_seq (
   assign re_rssi     = read_rssi;
   assign re_rssi_sat = read_rssi_sat;
 
-  // Freed after its last RE read, or at once when no entry matches
-  assign free = pipe_en & ((re_valid & re_symbol_last) | (phase == SEARCH && !found));
+  // Freed after its last RE read, or at once when no entry matches. The
+  // symbol store takes it on its tick clock.
+  assign free = (re_valid & re_symbol_last) | (phase == SEARCH && !found);
 
 endmodule

@@ -38,9 +38,19 @@ module ncm_symstore (
   // Buffer state
   // ---------------------------------------------------------------------------
 
+  // commit and free are events of a tick, so the state runs on the tick
+  // clock and pipe_en stays off its data pins.
   logic read_buffer;
+  logic state_clk;
 
-  always_ff @(posedge clk) begin
+  ncm_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (stage_en),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_sync_n) begin
       full        <= 2'b00;
       read_buffer <= 1'b0;
@@ -71,16 +81,32 @@ module ncm_symstore (
   logic [1:0]       rssi_sat;
 
   // Tags are written at the first beat, while the buffer is still free
-  always_ff @(posedge clk) begin
-    if (meta_write) begin
-      carrier[meta_buffer] <= meta_carrier;
-      slot[meta_buffer]    <= meta_slot;
-      symbol[meta_buffer]  <= meta_symbol;
-    end
-    if (commit) begin
-      rssi[commit_buffer]     <= commit_rssi;
-      rssi_sat[commit_buffer] <= commit_rssi_sat;
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_meta
+    logic tag_load;
+    logic rssi_load;
+
+    assign tag_load  = meta_write & (meta_buffer == 1'(b));
+    assign rssi_load = commit & (commit_buffer == 1'(b));
+
+    ncm_pipe_reg #(
+      .WIDTH (11)
+    ) u_tag (
+      .clk         (clk),
+      .enable      (stage_en),
+      .test_enable (scan_en),
+      .d           (tag_load ? {meta_carrier, meta_slot, meta_symbol} : {carrier[b], slot[b], symbol[b]}),
+      .q           ({carrier[b], slot[b], symbol[b]})
+    );
+
+    ncm_pipe_reg #(
+      .WIDTH (41)
+    ) u_rssi (
+      .clk         (clk),
+      .enable      (stage_en),
+      .test_enable (scan_en),
+      .d           (rssi_load ? {commit_rssi, commit_rssi_sat} : {rssi[b], rssi_sat[b]}),
+      .q           ({rssi[b], rssi_sat[b]})
+    );
   end
 
   assign read_carrier  = carrier[read_buffer];
