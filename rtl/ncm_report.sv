@@ -96,24 +96,33 @@ module ncm_report (
   assign head_load = (push & (~head_valid | (pop & ~tail_valid))) | (pop & tail_valid);
   assign tail_load = push & head_valid & (tail_valid | ~pop);
 
+  logic [64:0] head_next;
+
+  assign head_next = tail_valid ? tail : beat;
+
+  // The last flag is a control output, so it is reset like the valid bits
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
+      head[64]   <= 1'b0;
     end else begin
       head_valid <= push | tail_valid | (head_valid & ~pop);
       tail_valid <= tail_valid ? (push | ~pop) : (push & head_valid & ~pop);
+      if (head_load) begin
+        head[64] <= head_next[64];
+      end
     end
   end
 
   ncm_pipe_reg #(
-    .WIDTH (65)
+    .WIDTH (64)
   ) u_head (
     .clk         (clk),
     .enable      (head_load),
     .test_enable (scan_en),
-    .d           (tail_valid ? tail : beat),
-    .q           (head)
+    .d           (head_next[63:0]),
+    .q           (head[63:0])
   );
 
   ncm_pipe_reg #(
