@@ -58,4 +58,38 @@ sim: | build
 	    $(SIM) -f build/sim/files.f --top $$(cat build/sim/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
 	done < build/sim/runs; exit $$failed
 
-.PHONY: synth synth-units equiv sim
+# -----------------------------------------------------------------------------
+# Reset and scan simulations
+# -----------------------------------------------------------------------------
+
+# Cell models are a library, so that none of them becomes a top
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_DIR ?= build/reset_x
+
+reset-x: cell-models | build
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' -v $(CELL_MODELS) $(RESET_X_RTL) tb/fakeram_256x128.sv tests/reset_x/ncm_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@$(SIM) -f $(RESET_X_DIR)/files.f --top ncm_reset_x_tb --seed $(SIM_SEED) > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E 'after reset|unknown in|RESET-X' $(RESET_X_DIR)/sim.log | head -30; \
+	    if [ $$status -ne 0 ] || ! grep -q 'RESET-X PASS' $(RESET_X_DIR)/sim.log; then \
+	        echo "reset-x: failed, see $(RESET_X_DIR)/sim.log" >&2; exit 1; \
+	    fi
+
+SCAN_NETLIST ?= $(PNR_DIR)/2_place.v
+SCAN_REPORT  ?= $(PNR_DIR)/2_place.log
+SCAN_DIR     ?= build/scan_shift
+
+scan-shift: place
+	@$(MAKE) --no-print-directory scan-shift-netlist
+
+scan-shift-netlist: cell-models | build
+	@mkdir -p $(SCAN_DIR)
+	@scripts/scan_chains.py $(SCAN_REPORT) $(SCAN_NETLIST) --output $(SCAN_DIR)/plusargs
+	@printf '%s\n' -v $(CELL_MODELS) tb/fakeram_256x128.sv $(SCAN_NETLIST) tests/scan_shift/ncm_scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@$(SIM) -f $(SCAN_DIR)/files.f --top ncm_scan_shift_tb --seed $(SIM_SEED) $$(cat $(SCAN_DIR)/plusargs) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	    grep -E '^chain|SCAN-SHIFT' $(SCAN_DIR)/sim.log | head -40; \
+	    if [ $$status -ne 0 ] || ! grep -q 'SCAN-SHIFT PASS' $(SCAN_DIR)/sim.log; then \
+	        echo "scan-shift: failed, see $(SCAN_DIR)/sim.log" >&2; exit 1; \
+	    fi
+
+.PHONY: synth synth-units equiv sim reset-x scan-shift scan-shift-netlist
