@@ -336,6 +336,12 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_routing_layers -clock $clock_layer_bottom-$signal_layer_top
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/2_place_congestion.rpt
 
+# -----------------------------------------------------------------------------
+# Netlist for simulation
+# -----------------------------------------------------------------------------
+
+write_verilog $build_dir/2_place.v
+
 foreach failure $failures {
     puts "PLACE FAILED: $failure"
 }

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# =============================================================================
+# scan_chains.py : chain lengths from the placement log, as plusargs
+# =============================================================================
+
+import argparse
+import re
+import sys
+
+REPORT = re.compile(r"^scan chain (\d+):\s+(\d+) flip-flops")
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+\S")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the chain report of the place stage and check it against a netlist.")
+    parser.add_argument("log", help="log of the place stage")
+    parser.add_argument("netlist", help="scan-inserted netlist")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--output", required=True, help="file of plusargs for the testbench")
+    args = parser.parse_args()
+
+    lengths = {}
+    try:
+        with open(args.log) as log:
+            for line in log:
+                match = REPORT.match(line)
+                if match:
+                    lengths[int(match.group(1))] = int(match.group(2))
+        with open(args.netlist) as netlist:
+            flops = sum(1 for line in netlist if SCAN_FLOP.match(line))
+    except OSError as error:
+        sys.exit(f"scan_chains: FAIL: {error}")
+
+    if sorted(lengths) != list(range(args.chains)):
+        sys.exit(f"scan_chains: FAIL: {args.log} reports chains {sorted(lengths)}, not 0 to {args.chains - 1}")
+
+    if flops != sum(lengths.values()):
+        sys.exit(f"scan_chains: FAIL: {args.netlist} holds {flops} scan flip-flops, the chains {sum(lengths.values())}")
+
+    with open(args.output, "w") as out:
+        out.write(" ".join(f"+length{chain}={lengths[chain]}" for chain in sorted(lengths)) + "\n")
+    print(f"scan_chains: {args.chains} chains, {flops} flip-flops")
+
+
+if __name__ == "__main__":
+    main()
