@@ -101,6 +101,7 @@ module ncm (
 
   ncm_ahb u_ahb (
     .hclk            (hclk),
+    .hresetn         (hresetn),
     .hrst_sync_n     (hrst_sync_n),
     .hsel            (hsel),
     .haddr           (haddr),

@@ -4,6 +4,7 @@
 
 module ncm_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hrst_sync_n,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -150,9 +151,10 @@ module ncm_ahb (
     end
   end
 
-  // Held not ready until the synchronized reset is released, so that a
-  // transfer started in the first cycle after hresetn rises waits for us
-  assign hreadyout = ready_q & hrst_sync_n;
+  // Ready while hresetn is low, as AHB-Lite asks, but not ready in the two
+  // cycles the synchronized reset lags behind, so that a transfer started in
+  // the first cycle after hresetn rises waits instead of being lost
+  assign hreadyout = (ready_q & hrst_sync_n) | ~hresetn;
   assign hresp     = resp_q & hrst_sync_n;
 
 endmodule

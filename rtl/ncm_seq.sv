@@ -296,9 +296,9 @@ module ncm_seq (
   assign offset  = {1'b0, port ? cur_offset1 : cur_offset0} + (second ? 4'd6 : 4'd0);
   assign k       = ({4'd0, rb} << 3) + ({4'd0, rb} << 2) + {5'd0, offset};
 
-  // bank = (rb + 2 port) mod 4, address = 13 c + 2 (rb div 4) + port
+  // bank = (rb + 2 port) mod 4, address = 13 c + (rb div 2)
   assign bank    = {rb[1] ^ port, rb[0]};
-  assign address = cur_base + {4'd0, rb[4:2], port};
+  assign address = cur_base + {4'd0, rb[4:1]};
 
   ncm_pipe_reg #(
     .WIDTH (25)
