@@ -121,9 +121,10 @@ sequence below is the normal one at power-up.
    third ``clk`` edge after the release.
 #. Program ``SERV_PCI`` and the cell table over AHB-Lite.
 #. Start both streams at a symbol boundary. After a core reset each stream
-   is discarded up to and including its next ``tlast``, so the first symbol
-   after the release is dropped unless the stream starts exactly at the
-   release.
+   is discarded up to and including its next ``tlast``, so the first frame
+   of each stream is dropped. The FFT and the estimator can open each stream
+   with a one-beat frame (one beat with ``tlast``) so that no measured symbol
+   is lost.
 
 A reset of the core domain alone clears the cell table, so firmware must
 program it again. AHB accesses during a core reset end with ERROR. A reset

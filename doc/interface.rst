@@ -102,7 +102,7 @@ Each processed cell produces one report of two beats. Beat 0 has
    57:53    slot        Slot of the symbol
    52:49    symbol      Symbol of the symbol
    48       rssi_sat    RSSI accumulator saturated
-   47       restart     This pass loaded the filter state directly
+   47       restart     The pass started from the cell's restart flag
    46:40    reserved
    39:0     rssi        RSSI accumulator of the symbol
    =======  ==========  ====================================================
@@ -167,7 +167,8 @@ RC registers are read-only, and any write clears them to 0.
    SERV_PCI[c]     8:0      pci          Serving cell N_ID on carrier c
    SYM_CYCLES      15:0     cycles       Cycles of the most recent symbol, first RE
                                          read to last filter-state write, both
-                                         included, saturating at 0xFFFF
+                                         included, saturating at 0xFFFF; a symbol
+                                         without processed cells leaves it
    SYM_CYCLES_MAX  15:0     cycles       Largest SYM_CYCLES since the last clear
    CONFLICTS       31:0     count        Filter-state conflict cycles, wrapping
    SYMBOLS         31:0     count        Symbols started by the sequencer, with at
@@ -198,9 +199,10 @@ The effect of each reset is listed below.
                    accesses end with ERROR while the core is in reset, also one
                    that was waiting on the core when the reset came. After
                    release, each stream is discarded up to its next ``tlast``.
-   hresetn low     ``hreadyout`` is low and ``hresp`` OKAY until two ``hclk``
-                   cycles after ``hresetn`` rises, so a transfer started in the
-                   first cycle after the reset waits and is then taken. A request
+   hresetn low     ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is
+                   low. In the two ``hclk`` cycles after ``hresetn`` rises
+                   ``hreadyout`` is low, so a transfer started in the first cycle
+                   after the reset waits and is then taken. A request
                    already passed to the core completes there with its own address
                    and data. The core keeps running. After release, no new request
                    starts until the core's acknowledge of the old one has fallen,
@@ -229,7 +231,11 @@ is listed below.
                                                    (specification, Section 4.3).
    Report FIFO full with ``rpt_tready`` low        ``pipe_en`` is low and the whole pipeline holds.
                                                    No report is lost or repeated.
-   AHB access during a core reset                  ERROR response, no effect.
+   AHB access during a core reset                  ERROR response, no effect. The release
+                                                   reaches the fabric domain through a
+                                                   synchronizer, so an access up to three
+                                                   ``hclk`` cycles after ``rst_n`` rises may
+                                                   still end with ERROR.
    AHB write to STATUS in the cycle a new error    The new error bit is set, whatever was written.
    is detected
    AHB write to an RC register in the cycle it     The clear wins and the count restarts from 0.

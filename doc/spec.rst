@@ -100,7 +100,8 @@ The pseudo-random sequence follows TS 36.211, Section 7.2, with
     x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)
     c(n) = x1(n + 1600) xor x2(n + 1600)
 
-For the CRS (TS 36.211, Section 6.10.1.1) with normal cyclic prefix::
+For the CRS (TS 36.211, Section 6.10.1.1) with normal cyclic prefix, with
+``l`` taken from the symbol field of ``sym_tuser``::
 
     c_init = 2^10 * (7 * (n_s + 1) + l + 1) * (2 * N_ID + 1) + 2 * N_ID + 1
 
@@ -125,8 +126,9 @@ the raw sample ``y``::
     rssi_term = y_I^2 + y_Q^2
 
 and accumulates it over the symbol's 1,200 samples into a 40-bit unsigned
-accumulator. The sum saturates at 2^40 - 1 and sets the symbol's RSSI
-saturation flag. With every component at full scale, 1,200 terms reach
+accumulator. A sum that would exceed 2^40 - 1 saturates there and sets the
+symbol's RSSI saturation flag. Capture takes the carrier's ``SERV_PCI`` at
+the first beat of the symbol. With every component at full scale, 1,200 terms reach
 2.58 * 10^12, above 2^40; saturation starts where the RMS level of each
 component exceeds about -3.7 dBFS.
 
@@ -350,9 +352,11 @@ The filter state uses macros F0 to F3. Pair ``j`` = (rb, port) of table entry
 ``c`` lives in bank and address
 
     bank    = (rb + 2 port) mod 4
-    address = 13 c + 2 (rb div 4) + port
+    address = 13 c + (rb div 2)
 
-which uses at most 208 words of each macro. The state of a pair is read in
+Within one bank the RBs of each port are four apart and those of the two
+ports are offset by two, so ``rb div 2`` is distinct for every pair of a
+bank. The map uses at most 208 words of each macro. The state of a pair is read in
 the tick of its first RE. Its update is written 18 ticks later: the update
 enters a one-entry write buffer at the end of tick ``t + 17`` and is written
 in the next cycle. The write buffer is not held by ``pipe_en``, so when that
@@ -509,9 +513,11 @@ the core reset end with an ERROR response. After the reset each stream is
 discarded up to its next ``tlast`` (Section 5).
 
 A reset of the fabric domain alone ends the AHB slave's current access and
-leaves the core running. ``hreadyout`` stays low until the synchronized
-fabric reset is released, so a transfer that starts in the first cycle after
-``hresetn`` rises waits for the slave instead of being lost. An access already passed to the core completes
+leaves the core running. ``hreadyout`` is high while ``hresetn`` is low, as
+AHB-Lite requires, and low in the two ``hclk`` cycles in which the
+synchronized fabric reset is still asserted after ``hresetn`` rises, so a
+transfer that starts in the first cycle after the reset waits for the slave
+instead of being lost. An access already passed to the core completes
 there with the address and data it was given, because the bridge's address
 and data registers are not reset and load only when no request is in flight.
 After the fabric reset, the bridge starts no request until the core's
