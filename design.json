@@ -52,16 +52,17 @@
   "bench": {
     "top": "ncm_tb",
     "files": [
-      "tb/fakeram_256x128.sv",
       "model/ncm_model_pkg.sv",
       "tb/ncm_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=stress +seed=1",
+      "+test=stress +seed=2",
       "+test=resets",
       "+test=errors",
       "+test=carriers",
