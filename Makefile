@@ -59,8 +59,39 @@ floorplan: synth
 place: floorplan
 	$(call restage,place,$(PLACE_INPUTS),$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def,$(place_run))
 
-cts route finish:
-	@echo "$@: this stage is not in the flow yet" >&2; exit 1
+CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/cts.tcl scripts/clock_skew.tcl
+ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/route.tcl
+FINISH_INPUTS = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
+VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc flow/settings.tcl flow/views.tcl
+
+KIT_DIR   = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x128.lef
+KIT_GDS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+cts_run    = $(LAYOUT_ENV) $(PNR_CMD) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 || { tail -20 $(PNR_DIR)/3_cts.log; exit 1; }; \
+	$(LAYOUT_ENV) DEF=$(PNR_DIR)/3_cts.def $(PNR_CMD) scripts/clock_skew.tcl > $(PNR_DIR)/3_cts_skew.log 2>&1 || { tail -20 $(PNR_DIR)/3_cts_skew.log; exit 1; }; tail -1 $(PNR_DIR)/3_cts_skew.log
+route_run  = $(LAYOUT_ENV) $(PNR_CMD) flow/route.tcl > $(PNR_DIR)/4_route.log 2>&1 || { tail -20 $(PNR_DIR)/4_route.log; exit 1; }
+finish_run = $(LAYOUT_ENV) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish.log; exit 1; }; \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt --output $(PNR_DIR)/klayout.lyt \
+	    --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(PNR_DIR)) && \
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ncm -rd in_def=$$(realpath $(PNR_DIR))/5_finish.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(PNR_DIR)/klayout.lyt -rd out_file=$(PNR_DIR)/5_finish.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/5_finish_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish_gds.log; exit 1; }
+views_run  = mkdir -p $(PNR_DIR)/views && for view in SS TT FF abstract; do \
+	    $(LAYOUT_ENV) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(PNR_DIR)/views/$$view.log 2>&1 || { tail -20 $(PNR_DIR)/views/$$view.log; exit 1; }; \
+	done
+
+cts: place
+	$(call restage,cts,$(CTS_INPUTS),$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def,$(cts_run))
+
+route: cts
+	$(call restage,route,$(ROUTE_INPUTS),$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def,$(route_run))
+
+finish: route
+	$(call restage,finish,$(FINISH_INPUTS),$(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.gds $(PNR_DIR)/5_finish.v,$(finish_run))
+
+views: finish
+	$(call restage,views,$(VIEWS_INPUTS),$(PNR_DIR)/views/ncm.lef $(PNR_DIR)/views/ncm.spef $(PNR_DIR)/views/ncm.sdc $(foreach corner,SS TT FF,$(PNR_DIR)/views/ncm_$(corner).lib),$(views_run))
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -95,10 +126,33 @@ image: place
 	@test -s $(PNR_DIR)/2_place.png || { echo "image: no picture written" >&2; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Project checks outside sign-off
+# -----------------------------------------------------------------------------
+
+# Zero-delay models of every cell that synthesis and repair may use, at every Vt
+CELL_MODELS   = build/models/asap7_cells.v
+MODEL_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*))
+TAP_CELL     := $(shell awk '$$2 == "tap_cell" { print $$3 }' flow/settings.tcl)
+
+cell_models_run = mkdir -p build/models && scripts/liberty_models.py --output $(CELL_MODELS) --empty $(TAP_CELL) $(MODEL_LIBERTY)
+
+cell-models: | build
+	@test -n "$(MODEL_LIBERTY)" || { echo "cell-models: no Liberty files under FLOW_HOME" >&2; exit 1; }
+	$(call restage,cell-models,scripts/liberty_models.py $(MODEL_LIBERTY),$(CELL_MODELS),$(cell_models_run))
+
+VT_MIX_INPUT ?= $(PNR_DIR)/2_place.def
+VT_MIX_LIMIT := $(shell awk '$$2 == "slvt_share_max" { print $$3 }' flow/settings.tcl)
+
+vt-mix: place
+	scripts/vt_mix $(VT_MIX_INPUT) --limit $(VT_MIX_LIMIT)
+
+.PHONY: cell-models vt-mix
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check
+CI_STEPS = signoff-sources place equiv early check vt-mix reset-x scan-shift
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.
@@ -111,6 +165,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim
+	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/cases
 
-.PHONY: all floorplan place cts route finish early check signoff-sources signoff image ci clean
+.PHONY: all floorplan place cts route finish views early check signoff-sources signoff image ci clean
