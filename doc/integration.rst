@@ -117,8 +117,9 @@ sequence below is the normal one at power-up.
 #. Assert ``rst_n`` and ``hresetn`` with ``test_mode`` and ``scan_en`` low.
 #. Start ``clk`` and ``hclk`` and hold both resets for at least four cycles
    of each clock.
-#. Release both resets. ``sym_tready`` and ``est_tready`` can rise from the
-   third ``clk`` edge after the release.
+#. Release both resets. ``sym_tready`` and ``est_tready`` rise after the
+   second ``clk`` edge after the release, so the first transfer completes at
+   the third edge.
 #. Program ``SERV_PCI`` and the cell table over AHB-Lite.
 #. Start both streams at a symbol boundary. After a core reset each stream
    is discarded up to and including its next ``tlast``, so the first frame

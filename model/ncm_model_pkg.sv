@@ -355,8 +355,8 @@ package ncm_model_pkg;
       if (addr == ADDR_STATUS) return {30'd0, status_align, status_frame};
       if (addr >= ADDR_SERV_PCI && addr < ADDR_SERV_PCI + 16 && addr[1:0] == 0)
         return {23'd0, serv_pci[(addr - ADDR_SERV_PCI) >> 2]};
-      if (addr == ADDR_SYM_CYCLES) return 32'(last_cycles & 16'hFFFF);
-      if (addr == ADDR_CYCLES_MAX) return 32'(max_cycles & 16'hFFFF);
+      if (addr == ADDR_SYM_CYCLES) return 32'((last_cycles > 65535) ? 65535 : last_cycles);
+      if (addr == ADDR_CYCLES_MAX) return 32'((max_cycles > 65535) ? 65535 : max_cycles);
       if (addr == ADDR_CONFLICTS) return 32'(conflicts);
       if (addr == ADDR_SYMBOLS) return 32'(symbols);
       if (addr >= ADDR_CELL_CFG && addr < ADDR_CELL_CFG + 8 * CELLS && addr[1:0] == 0) begin

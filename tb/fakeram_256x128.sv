@@ -2,7 +2,9 @@
 // fakeram_256x128.sv : simulation model of the 256x128 SRAM macro
 // ============================================================================
 
-// Plain overwrite on write, read data held on cycles without chip enable.
+// Plain overwrite on write. The macro's output is unknown on cycles without
+// chip enable, so the model inverts it there and a read that relies on the
+// macro holding its data fails.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -20,6 +22,8 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
     end
   end
 

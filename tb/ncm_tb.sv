@@ -706,8 +706,10 @@ module ncm_tb;
   bit         checks_on       = 1'b0;
   bit         junk_idle_data  = 1'b0;
 
-  // Report sink: 0 always ready, 1 random, 2 long low and high stretches
+  // Report sink: 0 always ready, 1 random, 2 long low and high stretches,
+  // 3 ready for sink_credit beats
   int         sink_mode       = 0;
+  int         sink_credit     = 0;
   int         sink_percent    = 100;
   int         sink_low_min    = 200;
   int         sink_low_max    = 600;
@@ -719,6 +721,20 @@ module ncm_tb;
   bit          rpt_waiting    = 1'b0;
   logic [63:0] rpt_held_data  = '0;
   logic        rpt_held_last  = 1'b0;
+
+  // Core reset release: clk edges since rst_n rose, and each stream's first transfer
+  int          release_edges  = 0;
+  int          sym_first_edge = 0;
+  int          est_first_edge = 0;
+
+  // Cells whose report beat 0 carried the restart bit
+  logic [15:0] restart_cells  = '0;
+
+  // Report data at the previous edge, and clk edges since the core reset was asserted
+  logic [63:0] rpt_last_data  = '0;
+  int          reset_edges    = 0;
+
+  real         watchdog_us    = 60.0;
 
 
 
@@ -758,6 +774,7 @@ module ncm_tb;
     case (sink_mode)
       0: return 1'b1;
       1: return rng.chance(sink_percent);
+      3: return sink_credit > 0;
       default: begin
         if (sink_count == 0) begin
           sink_state = !sink_state;
@@ -808,6 +825,7 @@ module ncm_tb;
       fail($sformatf("unexpected report beat %h last %0d (%s)", data, last, decode_beat(data, last)));
       return;
     end
+    if (!last && data[47]) restart_cells[data[63:60]] = 1'b1;
     expect_beat = model.expected.pop_front();
     if (expect_beat.data !== data || expect_beat.last !== last) begin
       mismatches++;
@@ -826,12 +844,33 @@ module ncm_tb;
     ncm_frame frame;
     cycle++;
 
+    // The head register loads only with rpt_tvalid, except at the first edge
+    // of a core reset, where the reset clears a beat that is pushed.
+    if (checks_on && !rpt_tvalid && rpt_tdata !== rpt_last_data && reset_edges != 1)
+      fail($sformatf("rpt_tdata changed from %h to %h with rpt_tvalid low", rpt_last_data, rpt_tdata));
+    rpt_last_data = rpt_tdata;
+    reset_edges   = rst_n ? 0 : reset_edges + 1;
+
     if (!rst_n) begin
       if (checks_on && (sym_tready || est_tready || rpt_tvalid))
         fail($sformatf("ready/valid high during core reset: sym_tready %0d est_tready %0d rpt_tvalid %0d",
                        sym_tready, est_tready, rpt_tvalid));
-      rpt_waiting = 1'b0;
+      rpt_waiting    = 1'b0;
+      release_edges  = 0;
+      sym_first_edge = 0;
+      est_first_edge = 0;
     end else begin
+      // The reset synchronizer lets the readies rise only for the third edge
+      if (release_edges < 1000) release_edges++;
+      if (checks_on && release_edges <= 2 && (sym_tready || est_tready))
+        fail($sformatf("ready at clk edge %0d after the core reset release: sym_tready %0d est_tready %0d",
+                       release_edges, sym_tready, est_tready));
+      if (checks_on && release_edges == 3 && !(sym_tready && est_tready))
+        fail($sformatf("ready low at the third clk edge after the core reset release: sym_tready %0d est_tready %0d",
+                       sym_tready, est_tready));
+      if (sym_tvalid && sym_tready && sym_first_edge == 0) sym_first_edge = release_edges;
+      if (est_tvalid && est_tready && est_first_edge == 0) est_first_edge = release_edges;
+
       if (sym_tvalid && sym_tready) begin
         sym_monitor.add(sym_tdata, sym_tuser);
         sym_src.accept();
@@ -857,7 +896,10 @@ module ncm_tb;
       if (rpt_waiting && (!rpt_tvalid || rpt_tdata !== rpt_held_data || rpt_tlast !== rpt_held_last))
         fail($sformatf("report beat changed before it was accepted: held %h, now valid %0d data %h",
                        rpt_held_data, rpt_tvalid, rpt_tdata));
-      if (rpt_tvalid && rpt_tready) check_beat(rpt_tdata, rpt_tlast);
+      if (rpt_tvalid && rpt_tready) begin
+        check_beat(rpt_tdata, rpt_tlast);
+        if (sink_credit > 0) sink_credit--;
+      end
       if (rpt_tvalid && !rpt_tready) stall_cycles++;
       rpt_waiting   = rpt_tvalid && !rpt_tready;
       rpt_held_data = rpt_tdata;
@@ -1299,6 +1341,42 @@ module ncm_tb;
     gen.send_symbol(0, 10, 4);
     wait_idle();
     regs.check(ADDR_STATUS);
+
+    // Streams waiting at the core reset release
+    core_reset_assert();
+    wait_cycles(6);
+    gen.send_primer();
+    core_reset_release();
+    wait_cycles(20);
+    if (sym_first_edge != 3 || est_first_edge != 3)
+      fail($sformatf("first beats after the core reset release taken at clk edges %0d (sym) and %0d (est), expected 3",
+                     sym_first_edge, est_first_edge));
+    reconfigure_after_reset(serving_pci, 3);
+    gen.send_symbol(0, 11, 0);
+    wait_idle();
+    check_counters_exact();
+
+    // Core reset while beat 1 of a cell waits for the full FIFO. The sink
+    // takes one beat of the first cell, so the second cell's beat 0 fills the
+    // FIFO again and its beat 1 is pending at the reset.
+    sink_mode    = 1;
+    sink_percent = 0;
+    gen.send_symbol(0, 12, 4);
+    while (!rpt_tvalid) @(posedge clk);
+    wait_cycles(60);
+    sink_credit = 1;
+    sink_mode   = 3;
+    wait_cycles(400);
+    core_reset_assert();
+    wait_cycles(5);
+    core_reset_release();
+    sink_mode = 0;
+    wait_cycles(20);
+    reconfigure_after_reset(serving_pci, 3);
+    gen.send_primer();
+    gen.send_symbol(0, 13, 0);
+    wait_idle();
+    check_counters_exact();
   endtask
 
   // ==========================================================================
@@ -1416,6 +1494,41 @@ module ncm_tb;
     wait_idle();
     check_counters_exact();
     regs.check(ADDR_STATUS);
+
+    // Walks that skip entries: carrier 3 matches the last entry alone, carrier
+    // 0 ends with disabled and other-carrier entries, and carrier 1 has only a
+    // disabled entry.
+    set_serving(3, pci_with_shift(2));
+    regs.write_cell(15, 1'b1, 3, 2, pci_with_shift(5), rng.range(0, 65535));
+    regs.write_cell(13, 1'b1, 2, 3, pci_with_shift(0), rng.range(0, 65535));
+    regs.write_cell(12, 1'b0, 0, 1, pci_with_shift(4), rng.range(0, 65535));
+    regs.write_cell(14, 1'b0, 0, 1, pci_with_shift(3), rng.range(0, 65535));
+    regs.write_cell(11, 1'b0, 1, 2, pci_with_shift(1), rng.range(0, 65535));
+    gen.send_symbol(3, 1, 0);
+    gen.send_symbol(1, 1, 4);
+    gen.send_symbol(0, 2, 0);
+    gen.send_symbol(1, 2, 4);
+    gen.send_symbol(3, 3, 0);
+    gen.send_symbol(0, 3, 4);
+    wait_idle();
+    check_counters_exact();
+
+    // SYM_CYCLES saturates under a report stall of more than 65,535 cycles
+    sink_mode    = 1;
+    sink_percent = 0;
+    stall_cycles = 0;
+    watchdog_us  = watchdog_us + 70.0;
+    gen.send_symbol(0, 4, 0);
+    while (stall_cycles < 66000) @(posedge clk);
+    sink_mode = 0;
+    wait_idle();
+    model.last_cycles = 65536;
+    model.max_cycles  = 65536;
+    regs.check(ADDR_SYM_CYCLES);
+    regs.check(ADDR_CYCLES_MAX);
+    gen.send_symbol(0, 4, 4);
+    wait_idle();
+    check_counters_exact();
   endtask
 
   // ==========================================================================
@@ -1482,6 +1595,26 @@ module ncm_tb;
     for (int e = 0; e < 6; e++) begin
       regs.check(12'(ADDR_CELL_CFG + 8 * e));
       regs.check(12'(ADDR_CELL_STEP + 8 * e));
+    end
+    check_counters_exact();
+
+    // A write to one entry restarts that entry alone
+    for (int e = 0; e < CELLS; e++) begin
+      regs.write_cell(e, 1'b1, 0, 1 + e % 4, pci_with_shift(e % 6), rng.range(0, 65535));
+      gen.neighbor[e] = 3000.0;
+    end
+    gen.send_symbol(0, 3, 0);
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      int target;
+      target = (round == 0) ? 0 : (round == 1) ? CELLS - 1 : rng.range(1, CELLS - 2);
+      if (round == 1) regs.write(12'(ADDR_CELL_CFG + 8 * target), model.cell_cfg[target]);
+      else            regs.write(12'(ADDR_CELL_STEP + 8 * target), model.cell_step[target]);
+      restart_cells = '0;
+      gen.send_symbol(0, 4 + round, 4 * (round % 2));
+      wait_idle();
+      if (restart_cells != 16'(1) << target)
+        fail($sformatf("after a write to entry %0d the restart bit was set for cells %b", target, restart_cells));
     end
     check_counters_exact();
   endtask
@@ -1706,11 +1839,10 @@ module ncm_tb;
   // Run control
   // ==========================================================================
 
+  // A test with a long stall raises watchdog_us while it runs
   initial begin
-    real watchdog_us;
-    watchdog_us = 60.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+    while ($realtime < watchdog_us * 1000.0) #1000.0;
     fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
     finish_run();
   end
