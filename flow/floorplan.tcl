@@ -96,7 +96,7 @@ set macro_order [concat [lsort -dictionary $symstore] [lsort -dictionary $fstate
 
 # Each pair faces its pins (west edge in R0) into a shared channel
 set macro_width  [ord::dbu_to_microns [[[$block findInst [lindex $macro_order 0]] getMaster] getWidth]]
-set macro_y      $margin
+set macro_y      [expr {ceil($margin / 0.048) * 0.048}]
 set x            [expr {$notch_x + $macro_row_west_gap}]
 set pair_gaps    {}
 set index        0

@@ -157,11 +157,16 @@ global_connect
 # scan_en is held at 0 in the functional constraints, which would keep its
 # thousands of loads on the port. It is freed for repair so that it gets a
 # buffer tree, and held again for the reports.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout $scan_enable_fanout_max [current_design]
+
+# Every port gets its own buffer, so that the block's pins see one known load
+# and drive
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 unset_dont_use $repair_extra_cells
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]

@@ -8,6 +8,7 @@ design = "design.json"
 [files]
 synth = "build/synth/ncm.v"
 def = "build/pnr/5_finish.def"
+gds = "build/pnr/5_finish.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -70,3 +71,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted in the floorplan and placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register field lies above bit 24, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike (interface, Section 3)"

@@ -1,0 +1,380 @@
+# =============================================================================
+# cts.tcl : clock trees, timing repair at two corners
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
+
+# -----------------------------------------------------------------------------
+# Corners, modes and placed database
+# -----------------------------------------------------------------------------
+
+# The fast corner takes the slow list with each cell library swapped for its
+# FF twin. The SRAM view is the single typical one in both.
+set liberty_slow $liberty_files
+set liberty_fast [string map {_SS_ _FF_} $liberty_files]
+foreach lib $liberty_slow {
+    read_liberty $lib
+}
+foreach lib $liberty_fast {
+    if {$lib ni $liberty_slow} {
+        read_liberty $lib
+    }
+}
+read_db $build_dir/2_place.odb
+
+tee -variable sdc_log [list read_sdc -mode func $sdc_func]
+tee -variable sdc_log -append [list read_sdc -mode shift $sdc_shift]
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*(not found|does nothing)} $sdc_log]
+
+define_scene func_slow  -mode func  -liberty $liberty_slow
+define_scene func_fast  -mode func  -liberty $liberty_fast
+define_scene shift_slow -mode shift -liberty $liberty_slow
+define_scene shift_fast -mode shift -liberty $liberty_fast
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Clock wires and cells
+# -----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, M5 has 19, and the trunks
+# are routed there
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew_ps   30
+set hold_margin_ps      15
+set setup_margin_ps     10
+
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder puts the SRAMs on a branch of their own and clocks them far
+# ahead of the registers. Their clock pins are taken off now and hung on the
+# nearest register leaf once the tree stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm [[lindex [[$iterm getNet] getBTerms] 0] getName]
+    $iterm disconnect
+}
+
+# -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# A gate whose registers spread wider than this is split into copies with the
+# same enables, one for each group of registers, so that no gate needs a
+# buffer below it and every gated net keeps a sharp edge
+set gate_span_max_um    40.0
+
+proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Halves a group of sinks at the median of its longer side until every
+# group fits the span
+proc split_sinks {iterms span} {
+    lassign [sink_box $iterms] x_min y_min x_max y_max
+    set width  [expr {$x_max - $x_min}]
+    set height [expr {$y_max - $y_min}]
+    if {$width + $height <= $span || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set keyed [lmap iterm $iterms { list [lindex [$iterm getAvgXY] $axis] [[$iterm getInst] getName] $iterm }]
+    set sorted [lmap item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $item 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1] $span] \
+                   [split_sinks [lrange $sorted $half end] $span]]
+}
+
+# Drive by the number of registers, in LVT like the rest of the tree
+proc gate_master {count} {
+    set drive [expr {$count <= 10 ? 2 : ($count <= 20 ? 3 : 4)}]
+    return [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+set span [ord::microns_to_dbu $gate_span_max_um]
+set copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [split_sinks $sinks $span]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set inst $gate
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+            foreach pin {CLK ENA SE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_split$index"]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $inst swapMaster [gate_master [llength $group]]
+        lassign [sink_box $group] x_min y_min x_max y_max
+        $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: [llength $gates], split copies added: $copies"
+
+global_connect
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# Each gate drives its registers directly, so its output net is left out of
+# the tree
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set_cts_config -skip_nets $gated_nets
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew_ps
+report_cts
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin loads as much as 50 registers, so it gets a buffer of its
+# own beside the macro, fed from the net that feeds the nearest register leaf.
+# The SRAM then sees about the latency of the registers around it.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+proc pin_centre {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Follows the tree up from a buffer to the port of its clock
+proc clock_port {inst} {
+    while {$inst ne "NULL"} {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set inst NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    foreach iterm [[$output getNet] getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend leaves [clock_port $inst] $inst [pin_centre $output]
+            break
+        }
+    }
+}
+
+set index 0
+foreach {iterm port} $sram_clocks {
+    lassign [pin_centre $iterm] x y
+    set nearest ""
+    foreach {leaf place} [dict get $leaves $port] {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock %-44s fed from %s" [[$iterm getInst] getName] [$feed getName]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Constraints against the built tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival, which exists only
+# now, so both modes are read again
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+
+estimate_parasitics -placement
+repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# scan_en stays free in mode shift, so hold on the scan chains is repaired too
+estimate_parasitics -placement
+unset_dont_use $repair_extra_cells
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin_ps
+
+detailed_placement
+check_placement -verbose
+report_design_area
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+proc slack_summary {scene side} {
+    set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $scene -path_delay $side \
+        -group_path_count 1 -sort_by_slack] {get_property $path slack}]]
+    return [list $worst $total [llength $failing]]
+}
+
+estimate_parasitics -placement
+set timing_report $build_dir/3_cts_timing.rpt
+file delete -force $timing_report
+foreach scene $scenes {
+    foreach side {max min} {
+        lassign [slack_summary $scene $side] worst total count
+        puts [format "%-10s %-3s worst %8.1f ps  total %10.1f ps  %5d failing" $scene $side $worst $total $count]
+    }
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end >> $timing_report
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $timing_report
+}
+report_clock_skew >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+# -----------------------------------------------------------------------------
+# Database
+# -----------------------------------------------------------------------------
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def
+
+# -----------------------------------------------------------------------------
+# Stage checks
+# -----------------------------------------------------------------------------
+
+# Routing starts only from a tree that nearly meets timing
+set cts_wns_floor_ps  -20.0
+set cts_hold_floor_ps -5.0
+
+set failures {}
+if {$unmatched > 0} {
+    lappend failures "$unmatched constraints match nothing"
+}
+lassign [slack_summary func_slow max] setup_wns
+if {$setup_wns < $cts_wns_floor_ps} {
+    lappend failures [format "setup WNS %.1f ps at the slow corner is below %.1f ps" $setup_wns $cts_wns_floor_ps]
+}
+foreach scene $scenes {
+    lassign [slack_summary $scene min] hold_wns
+    if {$hold_wns < $cts_hold_floor_ps} {
+        lappend failures [format "hold WNS %.1f ps in %s" $hold_wns $scene]
+    }
+}
+
+set slvt_cells 0
+set std_cells  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr std_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $std_cells}]
+puts [format "SLVT: %d of %d cells, %.1f%%" $slvt_cells $std_cells $slvt_share]
+if {$slvt_share > $slvt_share_max} {
+    lappend failures [format "SLVT share %.1f%% is over %.1f%%" $slvt_share $slvt_share_max]
+}
+
+foreach failure $failures {
+    puts "CTS FAILED: $failure"
+}
+if {[llength $failures] > 0} {
+    exit 1
+}
+puts "cts: all stage checks passed"

@@ -1,0 +1,202 @@
+# =============================================================================
+# route.tcl : global route, repair, detailed route and fill
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
+
+# -----------------------------------------------------------------------------
+# Corners, modes and clock-tree database
+# -----------------------------------------------------------------------------
+
+set liberty_slow $liberty_files
+set liberty_fast [string map {_SS_ _FF_} $liberty_files]
+foreach lib $liberty_slow {
+    read_liberty $lib
+}
+foreach lib $liberty_fast {
+    if {$lib ni $liberty_slow} {
+        read_liberty $lib
+    }
+}
+read_db $build_dir/3_cts.odb
+
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+define_scene func_slow  -mode func  -liberty $liberty_slow
+define_scene func_fast  -mode func  -liberty $liberty_fast
+define_scene shift_slow -mode shift -liberty $liberty_slow
+define_scene shift_fast -mode shift -liberty $liberty_fast
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+source $platform_dir/setRC.tcl
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
+
+set block [ord::get_db_block]
+
+proc slack_summary {scene side} {
+    set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $scene -path_delay $side \
+        -group_path_count 1 -sort_by_slack] {get_property $path slack}]]
+    return [list $worst $total [llength $failing]]
+}
+
+proc report_slacks {scenes} {
+    foreach scene $scenes {
+        foreach side {max min} {
+            lassign [slack_summary $scene $side] worst total count
+            puts [format "%-10s %-3s worst %8.1f ps  total %10.1f ps  %5d failing" $scene $side $worst $total $count]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# The die is lightly used, but the stream pins at the notch corner and the
+# SRAM pin edges overflow locally. The adjustment starts from the placement
+# estimate's and is eased one step at a time until no gcell edge overflows.
+set route_adjustments   [list $route_adjustment 0.15 0.10 0.05 0.0]
+set hold_margin_ps      10
+set setup_margin_ps     5
+set route_wns_floor_ps  -15.0
+set route_hold_floor_ps -5.0
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+proc route_globally {adjustments layers report} {
+    foreach adjustment $adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+        tee -variable log [list global_route -allow_congestion -congestion_iterations 50 -verbose \
+            -congestion_report_file $report]
+        set overflow -1
+        foreach {line total} [regexp -all -inline -line \
+            {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log] {
+            set overflow $total
+        }
+        puts "global route: adjustment $adjustment, overflow $overflow"
+        if {$overflow == 0} {
+            break
+        }
+    }
+    return $overflow
+}
+
+route_globally $route_adjustments $signal_layer_bottom-$signal_layer_top $build_dir/4_route_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_slacks $scenes
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slacks $scenes
+report_design_area
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas]
+puts "antenna violations after global route: $antenna_nets"
+if {$antenna_nets > 0} {
+    repair_antennas -ratio_margin 10
+    check_antennas
+}
+
+# -----------------------------------------------------------------------------
+# Gate to detailed routing
+# -----------------------------------------------------------------------------
+
+set failures {}
+set overflow [route_globally $route_adjustments $signal_layer_bottom-$signal_layer_top \
+    $build_dir/4_route_congestion.rpt]
+if {$overflow != 0} {
+    lappend failures "global route overflows on $overflow tracks"
+}
+estimate_parasitics -global_routing
+lassign [slack_summary func_slow max] setup_wns
+if {$setup_wns < $route_wns_floor_ps} {
+    lappend failures [format "setup WNS %.1f ps at the slow corner is below %.1f ps" $setup_wns $route_wns_floor_ps]
+}
+foreach scene $scenes {
+    lassign [slack_summary $scene min] hold_wns
+    if {$hold_wns < $route_hold_floor_ps} {
+        lappend failures [format "hold WNS %.1f ps in %s" $hold_wns $scene]
+    }
+}
+if {[llength $failures] > 0} {
+    write_db $build_dir/4_global_route.odb
+    foreach failure $failures {
+        puts "ROUTE STOPPED: $failure"
+    }
+    exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer $signal_layer_bottom \
+    -top_routing_layer $signal_layer_top \
+    -output_drc $build_dir/4_route_drc.rpt \
+    -verbose 1
+
+set drc_count 0
+if {[file exists $build_dir/4_route_drc.rpt]} {
+    set handle [open $build_dir/4_route_drc.rpt]
+    set drc_count [regexp -all -line {violation type} [read $handle]]
+    close $handle
+}
+puts "detailed route: $drc_count violations"
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+
+# Each threshold voltage needs fill of its own implant
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Database
+# -----------------------------------------------------------------------------
+
+write_db $build_dir/4_route.odb
+write_def $build_dir/4_route.def
+
+# -----------------------------------------------------------------------------
+# Routed timing
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/4_route.spef
+read_spef $build_dir/4_route.spef
+report_slacks $scenes
