@@ -164,6 +164,11 @@ set_max_fanout $scan_enable_fanout_max [current_design]
 # and drive
 buffer_ports -inputs -outputs
 
+# Setup repair removes buffers that slow a path, and the one behind
+# rpt_tready sits on the pipe_en path, so it is kept as placed
+set ready_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports rpt_tready]]]]
+set_dont_touch $ready_buffer
+
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
