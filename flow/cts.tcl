@@ -282,7 +282,10 @@ repair_clock_nets
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# scan_en stays free in mode shift, so hold on the scan chains is repaired too
+# scan_en stays free in mode shift, so hold on the scan chains is repaired too.
+# The nets of the data ports are held, or setup repair hangs late logic on
+# rpt_tready ahead of its port buffer.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 estimate_parasitics -placement
 unset_dont_use $repair_extra_cells
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]

@@ -100,6 +100,8 @@ route_globally $route_adjustments $signal_layer_bottom-$signal_layer_top $build_
 estimate_parasitics -global_routing
 report_slacks $scenes
 
+# The data port nets stay as placement buffered them
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps

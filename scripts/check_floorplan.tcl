@@ -159,7 +159,8 @@ foreach inst $row_order {
     set facing [expr {$index % 2 == 0 ? "MY" : "R0"}]
     expect {$orientation eq $facing} "macro $name stands in $orientation, its pair needs $facing"
     expect {[$box yMin] == $row_y} "macro $name is not in the south row"
-    expect {[um [$box yMin]] - $core_margin < 0.01} "macro $name is not flush with the core's south edge"
+    # Flush with the core edge, within the one M4 track the pins snap to
+    expect {[um [$box yMin]] - $core_margin < 0.048} "macro $name is not flush with the core's south edge"
     expect {[$box xMin] >= round($notch_x * $dbu)} "macro $name reaches under the notch"
     if {$previous ne ""} {
         set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
