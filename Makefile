@@ -115,15 +115,29 @@ check: place
 signoff-sources: | build
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY) --out build/signoff/sources -j $(THREADS)
 
-signoff: | build
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole block from the RTL to GDS and its views, the sign-off command,
+# then the project's own checks: floorplan and scan targets, SLVT share of the
+# routed block, four-state reset and scan shift (the clock skew is checked in
+# the cts stage and the symbol time by the bench's goal)
+signoff: finish views | build
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+	$(MAKE) --no-print-directory check reset-x scan-shift
+	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
 
 image: place
 	@rm -f $(PNR_DIR)/2_place.png
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/2_place.def IMAGE=$(PNR_DIR)/2_place.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/2_place.def IMAGE=$(CURDIR)/$(PNR_DIR)/2_place.png \
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/2_place_image.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/2_place_image.log; exit 1; }
 	@test -s $(PNR_DIR)/2_place.png || { echo "image: no picture written" >&2; exit 1; }
+
+# The picture in the README, from the routed block
+image-final: finish
+	@rm -f $(PNR_DIR)/5_finish.png
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/5_finish.def IMAGE=$(CURDIR)/$(PNR_DIR)/5_finish.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/5_finish_image.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/5_finish_image.log; exit 1; }
+	convert $(PNR_DIR)/5_finish.png -resize 800x -colors 64 doc/layout.png
 
 # -----------------------------------------------------------------------------
 # Project checks outside sign-off
@@ -167,4 +181,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/cases
 
-.PHONY: all floorplan place cts route finish views early check signoff-sources signoff image ci clean
+.PHONY: all floorplan place cts route finish views early check signoff-sources signoff image image-final ci clean
