@@ -99,7 +99,7 @@ views: finish
 
 SIGNOFF_CONFIG = signoff/ncm.toml
 SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/ncm.limits.toml design.json constraints/func.sdc constraints/shift.sdc
-CI_ONLY       ?= lock,design,bench,mutants
+CI_ONLY       ?= lock,design,bench,coverage,mutants
 
 early_run = signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early -j $$THREADS
 check_run = $(LAYOUT_ENV) DEF=$(PNR_DIR)/2_place.def $(PNR_CMD) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/check_floorplan.log; exit 1; }

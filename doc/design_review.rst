@@ -74,17 +74,17 @@ and the cover.
      - medium
      - ``pipe_en`` did not reach capture under the notch, 375 um from ``rpt_tready``.
      - ``pipe_en`` covers capture. Capture's registers stay at the notch corner.
-     - Placement run: ``rpt_tready`` to clock-gate enable paths.
+     - Placement runs (records 002, 004): ``rpt_tready`` to the 353 clock-gate enables, 67.9 ps of slack at placement. Sign-off slack on the routed block.
    * - DR-10
      - medium
      - ICGx1 into 64 registers needs a buffer below the gate, leaving 30 ps for the enable path.
      - ICGx2 with at most 32 registers, LVT enable tree on M6 and M7.
-     - Placement run. Electrical check at sign-off.
+     - Sign-off electrical and clocks checks on the routed block (record 004).
    * - DR-11
      - medium
      - A synchronous reset on every register costs 12% of the cells, and stalled gated registers miss the reset.
      - Only control registers are reset. Clock-gate enables are forced on during reset.
-     - Four-state reset simulation. Gate-level runs.
+     - Four-state reset simulation (``make reset-x``). Gate-level runs from random starts in sign-off.
    * - DR-12
      - low
      - A generator stepping two chips per RE gives port 1 the wrong chips.

@@ -742,8 +742,16 @@ chain starts at its scan_in pin and ends at scan_out through a buffer.
 scan_en is freed from its case analysis for design repair, so that it gets a
 buffer tree.
 
+10.7 Outline at RTL freeze
+--------------------------
+
+The outline was fixed when the RTL was frozen: a die of 279.180 x 139.590 um
+with a notch of 97.740 x 55.890 um at its north-west corner, from 54%
+utilization of the notched core (32,608 um2) by the cells and macros of the
+floorplan stage (Section 10.1). The routed block holds 48,440 cells.
+
 11 Sizing
-=========
+==========
 
 The number of rotators was chosen from the first synthesis of the full RTL
 with four rotators, counted by unit with the unit modules kept. The counts

@@ -7,8 +7,9 @@ Run List
 ========
 
 Every run that decided something is listed below, with the stage it reached
-and its figures at that stage. Slack is at SS (0.63 V, 100 C) in the
-functional mode. Hold before the clock tree is with ideal clocks. Overflow
+and its figures at that stage. Setup slack is at SS (0.63 V, 100 C) in the
+functional mode, hold at FF once the clock tree exists and with ideal clocks
+before it. DRC is the count that sign-off judges. Overflow
 is the global-route overflow in tracks, area the standard-cell area without
 macros. A record of each run stands beside this file.
 
@@ -20,4 +21,6 @@ macros. A record of each run stands beside this file.
    001-trial-synthesis    synthesis   -63        n/a         n/a        n/a       n/a  5,438
    002-first-placement A  placement   -48.5      -1,556      n/a        n/a       n/a  n/a
    002-first-placement G  placement   +43.3      0           -3.3       114       n/a  6,730
+   003-first-route        sign-off    +39.3      0           +5.6       0         0    6,908
+   004-routed-signoff     sign-off    +52.2      0           +5.4       0         0    7,048
    =====================  ==========  =========  ==========  =========  ========  ===  ==========
