@@ -4,7 +4,9 @@
 
 SHELL := /bin/bash
 
-THREADS       ?= 4
+# The placer and router results depend on the thread count, and the
+# signed-off layout was built with 8, so that is the default
+THREADS       ?= 8
 SYNTH_THREADS ?= 8
 BUILD_CACHE   ?= /var/cache/ncm-build
 
