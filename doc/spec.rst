@@ -474,8 +474,13 @@ see the reset. The path budget is derived below.
    Left for input buffer, logic and distribution       391
    ==================================================  ======
 
-The enable tree uses LVT cells on M6 and M7. Its root lies between the
-``rpt_*`` pins and the macro row.
+The enable tree uses LVT cells. Its root lies between the ``rpt_*`` pins
+and the macro row, next to ``rpt_tready``, which is placed at the south end
+of the report pins for that reason. The plan also gave the tree the layers
+M6 and M7. The router chooses the layers of these nets like any other's,
+because the path meets its budget without them (67.9 ps of slack at
+placement with ideal clocks, and the routed block passes sign-off), so no
+layer rule is set.
 
 7 Clocks, resets and crossings
 ==============================
