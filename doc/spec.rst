@@ -555,7 +555,9 @@ pins.
 All eight macros are ``fakeram_256x128`` behind the wrapper ``ncm_sram``.
 The kit's simulation model ORs each write into the old word and returns X on
 a cycle without chip enable, so the project simulates the macro with its own
-model, with plain overwrite and data held between reads.
+model, with plain overwrite. Its read data change on every cycle without
+chip enable, as the real macro's are undefined then, so the design must take
+them from its read-hold register.
 
 .. table:: Memory allocation
 
