@@ -12,8 +12,9 @@ Buckbean-NCM Interface
 The block ``ncm`` has the ports listed below. Stream ports follow AMBA
 AXI4-Stream and the register port follows AMBA AHB-Lite. Every stream input is
 registered in a two-entry skid buffer at the pin, and every output leaves from
-a register, except the gating of the ready and valid outputs by the reset
-(Section 4) and the path from ``rpt_tready`` into ``pipe_en``.
+a register, except the gating of the ready and valid outputs and of
+``hreadyout`` by the resets (Section 4) and the path from ``rpt_tready``
+into ``pipe_en``.
 
 .. table:: Port list
 
