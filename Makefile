@@ -61,9 +61,9 @@ floorplan: synth
 place: floorplan
 	$(call restage,place,$(PLACE_INPUTS),$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def,$(place_run))
 
-CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/cts.tcl scripts/clock_skew.tcl
-ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/route.tcl
-FINISH_INPUTS = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/finish.tcl
+CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
+ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/route.tcl
+FINISH_INPUTS = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
 VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc flow/settings.tcl flow/views.tcl
 
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7

@@ -5,58 +5,22 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
-
 # -----------------------------------------------------------------------------
 # Corners, modes and clock-tree database
 # -----------------------------------------------------------------------------
 
-set liberty_slow $liberty_files
-set liberty_fast [string map {_SS_ _FF_} $liberty_files]
-foreach lib $liberty_slow {
-    read_liberty $lib
-}
-foreach lib $liberty_fast {
-    if {$lib ni $liberty_slow} {
-        read_liberty $lib
-    }
-}
+source flow/corners.tcl
 read_db $build_dir/3_cts.odb
 
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
-define_scene func_slow  -mode func  -liberty $liberty_slow
-define_scene func_fast  -mode func  -liberty $liberty_fast
-define_scene shift_slow -mode shift -liberty $liberty_slow
-define_scene shift_fast -mode shift -liberty $liberty_fast
-set scenes {func_slow func_fast shift_slow shift_fast}
+set scenes [define_scenes]
 
 source $platform_dir/setRC.tcl
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
 
 set block [ord::get_db_block]
-
-proc slack_summary {scene side} {
-    set failing [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach path $failing {
-        set total [expr {$total + [get_property $path slack]}]
-    }
-    set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -scenes $scene -path_delay $side \
-        -group_path_count 1 -sort_by_slack] {get_property $path slack}]]
-    return [list $worst $total [llength $failing]]
-}
-
-proc report_slacks {scenes} {
-    foreach scene $scenes {
-        foreach side {max min} {
-            lassign [slack_summary $scene $side] worst total count
-            puts [format "%-10s %-3s worst %8.1f ps  total %10.1f ps  %5d failing" $scene $side $worst $total $count]
-        }
-    }
-}
 
 # -----------------------------------------------------------------------------
 # Global route
