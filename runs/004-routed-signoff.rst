@@ -55,3 +55,9 @@ antennas (ASAP7 has no antenna rules) and device-level LVS (ASAP7 has no LVS
 deck, so metal and vias were traced to cell pins). SRAM timing and power use
 the typical-only fakeram view and are estimates. DRC ran on 79 of the 392
 windows of the die, as sign-off does for a die of this size.
+
+A rebuild of the layout from a clean clone of the committed files, with
+``make finish`` at the pinned 8 threads in an empty build folder, gave a
+final DEF and netlist identical bit for bit to the signed-off ones, also
+after the corner setup of the last three stages was moved into one shared
+file.
