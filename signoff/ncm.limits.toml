@@ -1,6 +1,8 @@
 # Buckbean-NCM: the specification's limits for the block ncm
 kind = "block"
 kit = "asap7"
+# Planned size for the size check: twice the specification's estimate of about
+# 50,000 cells, since synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -73,3 +75,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1800
+
+# Outline fixed at RTL freeze: 279.18 x 139.59 um bounding box of the notched die
+[[goal]]
+figure = "die_area_um2"
+max = 38971
