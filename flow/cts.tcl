@@ -34,7 +34,11 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew_ps   30
 set hold_margin_ps      15
-set setup_margin_ps     10
+
+# Repair stops once every path has its margin, and the slowest capture adder
+# then came out of routing about 20 ps above zero. The wider margin buys 20 ps
+# more for 0.4% of cell area.
+set setup_margin_ps     35
 
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
@@ -94,9 +98,11 @@ proc split_sinks {iterms span} {
                    [split_sinks [lrange $sorted $half end] $span]]
 }
 
-# Drive by the number of registers, in LVT like the rest of the tree
+# Drive by the number of registers, in LVT like the rest of the tree. A full
+# group of 32 registers over 35 to 40 um gave up to 63 ps of clock slew at TT
+# from an ICGx4, over the 60 ps limit, so full groups take an ICGx5.
 proc gate_master {count} {
-    set drive [expr {$count <= 10 ? 2 : ($count <= 20 ? 3 : 4)}]
+    set drive [expr {$count <= 10 ? 2 : ($count <= 20 ? 3 : ($count <= 26 ? 4 : 5))}]
     return [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
 }
 

@@ -146,19 +146,23 @@ for {set bit 0} {$bit < 128} {incr bit} {
 }
 
 # The pins reach 0.6 um into the die, past the first routing cell under the
-# notch edge, which the notch blockage leaves without capacity
+# notch edge, which the notch blockage leaves without capacity. The router
+# counts the notch itself as an obstruction, so a pin that meets the notch
+# edge breaks the end-of-line spacing of M4 and M5 (0.04 um, keep-out
+# 0.048 um). The pins therefore start 0.1 um inside the edge.
 set pin_depth 0.6
+set pin_inset 0.1
 set position [expr {$notch_x - $pin_corner_gap}]
 foreach port $sym_ports {
     place_pin -pin_name $port -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-        -location [list [snap_to_track $position 0.012 0.048] [expr {$notch_y - $pin_depth / 2}]]
+        -location [list [snap_to_track $position 0.012 0.048] [expr {$notch_y - $pin_inset - $pin_depth / 2}]]
     set position [expr {$position - $pin_pitch_stream}]
 }
 
 set position [expr {$notch_y + $pin_corner_gap}]
 foreach port $est_ports {
     place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_depth 0.024] \
-        -location [list [expr {$notch_x + $pin_depth / 2}] [snap_to_track $position 0.012 0.048]]
+        -location [list [expr {$notch_x + $pin_inset + $pin_depth / 2}] [snap_to_track $position 0.012 0.048]]
     set position [expr {$position + $pin_pitch_stream}]
 }
 

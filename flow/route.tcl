@@ -30,8 +30,12 @@ set block [ord::get_db_block]
 # SRAM pin edges overflow locally. The adjustment starts from the placement
 # estimate's and is eased one step at a time until no gcell edge overflows.
 set route_adjustments   [list $route_adjustment 0.15 0.10 0.05 0.0]
-set hold_margin_ps      10
-set setup_margin_ps     5
+
+# Hold repair here sees global-route parasitics. Extraction after detailed
+# routing and sign-off's own extraction took about 5 ps from the fast-corner
+# margin, so twice the uncertainty is asked for.
+set hold_margin_ps      20
+set setup_margin_ps     25
 set route_wns_floor_ps  -15.0
 set route_hold_floor_ps -5.0
 
@@ -135,6 +139,11 @@ if {[file exists $build_dir/4_route_drc.rpt]} {
     close $handle
 }
 puts "detailed route: $drc_count violations"
+if {$drc_count > 0} {
+    write_db $build_dir/4_detailed_route.odb
+    puts "ROUTE STOPPED: detailed routing leaves $drc_count violations, listed in $build_dir/4_route_drc.rpt"
+    exit 1
+}
 
 # -----------------------------------------------------------------------------
 # Fill and supplies

@@ -233,12 +233,18 @@ for {set bit 0} {$bit < 128} {incr bit} {
     lappend est_ports "est_tdata\[$bit\]"
 }
 
+# The stream pins stand just inside the notch edges and never meet them,
+# since the router counts the notch as an obstruction
+proc at_edge {pin_end edge} {
+    return [expr {abs($pin_end - $edge) >= 0.048 && abs($pin_end - $edge) <= 0.2}]
+}
+
 # Notch south edge, counted westward from the inner corner
 set last $notch_x
 set wrong 0
 foreach port $sym_ports {
     lassign [pin_box $port] x0 y0 x1 y1
-    if {$x0 eq "" || ![near $y1 $notch_y] || $x1 > $last || $x0 < 0} {
+    if {$x0 eq "" || $y1 > $notch_y || ![at_edge $y1 $notch_y] || $x1 > $last || $x0 < 0} {
         incr wrong
     } else {
         set last $x0
@@ -251,7 +257,7 @@ set last $notch_y
 set wrong 0
 foreach port $est_ports {
     lassign [pin_box $port] x0 y0 x1 y1
-    if {$x0 eq "" || ![near $x0 $notch_x] || $y0 < $last || $y1 > $die_height} {
+    if {$x0 eq "" || $x0 < $notch_x || ![at_edge $x0 $notch_x] || $y0 < $last || $y1 > $die_height} {
         incr wrong
     } else {
         set last $y1

@@ -26,6 +26,12 @@ awk -v x=$((east - 60)) '/^ *- sym_tdata\[5\] / { moving = 1 }
      moving && /(FIXED|PLACED) \(/ { sub(/\( [0-9]+ [0-9]+ \)/, "( " x " 60000 )"); moving = 0 }
      { print }' "$def" > "$work/pin_on_east_edge.def"
 
+# sym_tdata[9] moved 0.1 um north, so that it meets the notch edge
+awk '/^ *- sym_tdata\[9\] / { moving = 1 }
+     moving && /(FIXED|PLACED) \(/ { match($0, /\( [0-9]+ [0-9]+ \)/); split(substr($0, RSTART + 2, RLENGTH - 4), at, " ");
+                                    sub(/\( [0-9]+ [0-9]+ \)/, "( " at[1] " " at[2] + 100 " )"); moving = 0 }
+     { print }' "$def" > "$work/pin_meets_notch.def"
+
 passed=0
 failed=0
 expect_failure() {
@@ -44,6 +50,7 @@ expect_failure() {
 
 expect_failure rotated_macro    "FAIL: macro .*stands in MX"
 expect_failure pin_on_east_edge "FAIL: 1 sym_\* pins"
+expect_failure pin_meets_notch  "FAIL: 1 sym_\* pins"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
