@@ -64,7 +64,8 @@ place: floorplan
 CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
 ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/route.tcl
 FINISH_INPUTS = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
-VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc flow/settings.tcl flow/views.tcl
+VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
+	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
 
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x128.lef
@@ -79,8 +80,15 @@ finish_run = $(LAYOUT_ENV) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/5_finish.log 
 	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ncm -rd in_def=$$(realpath $(PNR_DIR))/5_finish.def -rd in_files="$(KIT_GDS)" \
 	    -rd seal_file= -rd layer_map= -rd tech_file=$(PNR_DIR)/klayout.lyt -rd out_file=$(PNR_DIR)/5_finish.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/5_finish_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish_gds.log; exit 1; }
-views_run  = mkdir -p $(PNR_DIR)/views && for view in SS TT FF abstract; do \
+views_run  = mkdir -p $(PNR_DIR)/views && for view in abstract SS TT FF; do \
 	    $(LAYOUT_ENV) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(PNR_DIR)/views/$$view.log 2>&1 || { tail -20 $(PNR_DIR)/views/$$view.log; exit 1; }; \
+	done && for mode in func shift; do for corner in SS TT FF; do \
+	    $(LAYOUT_ENV) MODE=$$mode CORNER=$$corner $(PNR_CMD) scripts/check_view_sdc.tcl > $(PNR_DIR)/views/check_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/views/check_$${mode}_$$corner.log; exit 1; }; \
+	done; done && for corner in SS TT FF; do \
+	    $(LAYOUT_ENV) CORNER=$$corner $(PNR_CMD) scripts/compare_views.tcl > $(PNR_DIR)/views/compare_$$corner.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/views/compare_$$corner.log; exit 1; }; \
+	    tail -1 $(PNR_DIR)/views/compare_$$corner.log; \
 	done
 
 cts: place
@@ -93,7 +101,30 @@ finish: route
 	$(call restage,finish,$(FINISH_INPUTS),$(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.gds $(PNR_DIR)/5_finish.v,$(finish_run))
 
 views: finish
-	$(call restage,views,$(VIEWS_INPUTS),$(PNR_DIR)/views/ncm.lef $(PNR_DIR)/views/ncm.spef $(PNR_DIR)/views/ncm.sdc $(foreach corner,SS TT FF,$(PNR_DIR)/views/ncm_$(corner).lib),$(views_run))
+	$(call restage,views,$(VIEWS_INPUTS),$(addprefix $(PNR_DIR)/views/,ncm.lef ncm.spef ncm.v ncm_scan_chains.txt ncm_func.sdc ncm_shift.sdc $(foreach corner,SS TT FF,ncm_$(corner).lib)),$(views_run))
+
+# The text views that integration reads are committed under views/, and
+# sign-off holds them equal to the ones just built
+VIEW_TEXT = ncm.lef ncm_SS.lib ncm_TT.lib ncm_FF.lib ncm_func.sdc ncm_shift.sdc ncm_scan_chains.txt
+
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(PNR_DIR)/views/,$(VIEW_TEXT)) views/
+
+# What limits the routed block: worst paths, electrical limits, clock slew and
+# insertion delay, one corner and mode in each session
+LIMITS_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef constraints/func.sdc constraints/shift.sdc flow/settings.tcl scripts/limits_report.tcl
+LIMITS_RUNS   = SS_func FF_func TT_func SS_shift FF_shift
+
+limits_run = mkdir -p $(PNR_DIR)/limits && for run in $(LIMITS_RUNS); do \
+	    $(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef \
+	        CORNER=$$(echo $$run | cut -d_ -f1) MODE=$$(echo $$run | cut -d_ -f2) \
+	        LIMIT_REPORT=$(PNR_DIR)/limits/$$run.rpt $(PNR_CMD) scripts/limits_report.tcl \
+	        > $(PNR_DIR)/limits/$$run.log 2>&1 || { tail -20 $(PNR_DIR)/limits/$$run.log; exit 1; }; \
+	done
+
+limits: finish
+	$(call restage,limits,$(LIMITS_INPUTS),$(foreach run,$(LIMITS_RUNS),$(PNR_DIR)/limits/$(run).rpt),$(limits_run))
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -121,7 +152,7 @@ signoff-sources: | build
 # then the project's own checks: floorplan and scan targets, SLVT share of the
 # routed block, four-state reset and scan shift (the clock skew is checked in
 # the cts stage and the symbol time by the bench's goal)
-signoff: finish views | build
+signoff: finish views limits | build
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 	$(MAKE) --no-print-directory check reset-x scan-shift
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
@@ -183,4 +214,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/cases
 
-.PHONY: all floorplan place cts route finish views early check signoff-sources signoff image image-final ci clean
+.PHONY: all floorplan place cts route finish views views-update limits early check signoff-sources signoff image image-final ci clean

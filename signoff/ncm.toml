@@ -80,3 +80,23 @@ reason = "scan flip-flops and chains are inserted in the floorplan and placement
 what = "unread_input"
 names = ["htrans[0]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register field lies above bit 24, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike (interface, Section 3)"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ncm.lef"
+built = "build/pnr/views/ncm.lef"
+
+[[rebuilt]]
+committed = "views/ncm_*.lib"
+built = "build/pnr/views/ncm_*.lib"
+
+[[rebuilt]]
+committed = "views/ncm_*.sdc"
+built = "build/pnr/views/ncm_*.sdc"
+
+[[rebuilt]]
+committed = "views/ncm_scan_chains.txt"
+built = "build/pnr/views/ncm_scan_chains.txt"
