@@ -24,51 +24,57 @@ Neighbor-Cell Measurement Engine*, Section 10).
 2.1 Symbol stream
 -----------------
 
-The ``sym_*`` pins lie on the south edge of the notch (y = 83.700 um) on M5.
-Pin ``n`` of the order below is centered at x = 95.724 - 0.336 n um, so the
-handshake pins are nearest the inner corner of the notch and the lanes run
-westward in antenna order.
+The ``sym_*`` pins lie along the south edge of the notch (y = 83.700 um) on
+M5, from y = 83.000 to 83.600 um. Pin ``n`` of the order below is centered
+at x = 95.724 - 0.336 n um, so the handshake pins are nearest the inner
+corner of the notch and the lanes run westward in antenna order.
 
 .. table:: Symbol stream pin order
 
-   ========  ===================================  ===================
-   n         Pins                                 x (um)
-   ========  ===================================  ===================
-   0 to 2    sym_tvalid, sym_tready, sym_tlast    95.724 to 95.052
-   3 to 15   sym_tuser[0] to sym_tuser[12]        94.716 to 90.684
-   16 to 47  sym_tdata[0] to [31], antenna 0      90.348 to 79.932
-   48 to 79  sym_tdata[32] to [63], antenna 1     79.596 to 69.180
-   80 to 111 sym_tdata[64] to [95], antenna 2     68.844 to 58.428
-   112 to    sym_tdata[96] to [127], antenna 3    58.092 to 47.676
-   143
-   ========  ===================================  ===================
+   ==========  ===================================  ===================
+   n           Pins                                 x (um)
+   ==========  ===================================  ===================
+   0 to 2      sym_tvalid, sym_tready, sym_tlast    95.724 to 95.052
+   3 to 15     sym_tuser[0] to sym_tuser[12]        94.716 to 90.684
+   16 to 47    sym_tdata[0] to [31], antenna 0      90.348 to 79.932
+   48 to 79    sym_tdata[32] to [63], antenna 1     79.596 to 69.180
+   80 to 111   sym_tdata[64] to [95], antenna 2     68.844 to 58.428
+   112 to 143  sym_tdata[96] to [127], antenna 3    58.092 to 47.676
+   ==========  ===================================  ===================
 
 2.2 Estimate stream
 -------------------
 
-The ``est_*`` pins lie on the east edge of the notch (x = 97.740 um) on M4.
-Pin ``n`` of the order below is centered at y = 85.692 + 0.336 n um, so the
-lanes run northward from the inner corner in antenna order.
+The ``est_*`` pins lie along the east edge of the notch (x = 97.740 um) on
+M4, from x = 97.840 to 98.440 um. Pin ``n`` of the order below is centered
+at y = 85.692 + 0.336 n um, so the lanes run northward from the inner corner
+in antenna order.
 
 .. table:: Estimate stream pin order
 
-   ========  ===================================  ===================
-   n         Pins                                 y (um)
-   ========  ===================================  ===================
-   0 to 2    est_tvalid, est_tready, est_tlast    85.692 to 86.364
-   3 to 4    est_tuser[0], est_tuser[1]           86.700 to 87.036
-   5 to 36   est_tdata[0] to [31], antenna 0      87.372 to 97.788
-   37 to 68  est_tdata[32] to [63], antenna 1     98.124 to 108.540
-   69 to 100 est_tdata[64] to [95], antenna 2     108.876 to 119.292
-   101 to    est_tdata[96] to [127], antenna 3    119.628 to 130.044
-   132
-   ========  ===================================  ===================
+   ==========  ===================================  ===================
+   n           Pins                                 y (um)
+   ==========  ===================================  ===================
+   0 to 2      est_tvalid, est_tready, est_tlast    85.692 to 86.364
+   3 to 4      est_tuser[0], est_tuser[1]           86.700 to 87.036
+   5 to 36     est_tdata[0] to [31], antenna 0      87.372 to 97.788
+   37 to 68    est_tdata[32] to [63], antenna 1     98.124 to 108.540
+   69 to 100   est_tdata[64] to [95], antenna 2     108.876 to 119.292
+   101 to 132  est_tdata[96] to [127], antenna 3    119.628 to 130.044
+   ==========  ===================================  ===================
 
-Every pin is 0.024 um wide and reaches 0.6 um into the block from the notch
-edge. Lane ``ant`` of each bus holds I in bits ``32 ant + 31`` to
-``32 ant + 16`` and Q in bits ``32 ant + 15`` to ``32 ant``. The FFT buffer
-should place its own pins in the same order, so that the two buses cross
-the notch edge without crossing each other.
+Every pin is 0.024 um wide and 0.6 um long, and starts 0.1 um inside the
+notch edge. A pin that meets the notch edge breaks the end-of-line spacing
+of M4 and M5 against the notch, which the block's router counts as an
+obstruction. The LEF abstract leaves the strip between each pin and the
+notch edge free, one track pitch wider than the pin on each side, so the top
+level reaches the pin straight from the notch on the pin's layer. Lane
+``ant`` of each bus holds I in bits ``32 ant + 31`` to ``32 ant + 16`` and Q
+in bits ``32 ant + 15`` to ``32 ant``.
+
+The order above is the block's proposal to the FFT output buffer. If the
+buffer places its own pins in the same order, the two buses cross the notch
+edge without crossing each other.
 
 2.3 Other pins
 --------------
@@ -81,22 +87,100 @@ from one layout to the next.
 
 .. table:: Pins on the east and south edges
 
-   =====================================  ======  =====  ========================
-   Pins                                   Edge    Layer  Position (um)
-   =====================================  ======  =====  ========================
-   rpt_tready                             East    M4     y = 97.596
-   rpt_tvalid, rpt_tlast, rpt_tdata[63:0] East    M4     y within 97.6 to 137.6
-   hclk, hresetn and the AHB-Lite pins    East    M4     y within 2.0 to 95.6
-   scan_in[7:0], scan_en, test_mode       South   M5     x within 141.0 to 142.96
-   clk, rst_n                             South   M5     x within 184.16 to 186.12
-   scan_out[7:0]                          South   M5     x within 227.32 to 229.28
-   =====================================  ======  =====  ========================
+   ========================================  ======  =====  ========================
+   Pins                                      Edge    Layer  Position (um)
+   ========================================  ======  =====  ========================
+   rpt_tready                                East    M4     y = 97.596
+   rpt_tvalid, rpt_tlast, rpt_tdata[63:0]    East    M4     y within 97.6 to 137.6
+   hclk, hresetn and the AHB-Lite pins       East    M4     y within 2.0 to 95.6
+   scan_in[7:0], scan_en, test_mode          South   M5     x within 141.0 to 142.96
+   clk, rst_n                                South   M5     x within 184.16 to 186.12
+   scan_out[7:0]                             South   M5     x within 227.32 to 229.28
+   ========================================  ======  =====  ========================
 
 The south-edge ranges are the gaps between the macro pairs, less 0.1 um at
 each end. The core clock and reset therefore enter between the symbol store
 and the filter-state macros.
 
-3 Estimator scaling
+3 Clocks
+========
+
+The core clock ``clk`` enters on the south edge in the gap between the
+symbol-store and the filter-state macro pairs, at x = 185.964 um. That point
+is the middle of the macro row, so the root of the tree has about the same
+distance to capture at the notch corner and to the report and filter-state
+logic at the east edge, and its trunk reaches the register area north of the
+row through the gap without crossing a macro. The south edge carries no data
+pins. The top level must therefore route ``clk`` to the middle of the
+block's south edge and reach the pin from the south on M5, since the block
+is obstructed on every layer. The fabric clock ``hclk`` enters on the east
+edge among the AHB-Lite pins (y = 89.580 um, M4).
+
+The insertion delay from each clock pin to the registers and macros is listed
+below, from the limits report of the final layout (``make limits``, run
+005), with the 5% derate of the early and late paths. The port registers are
+those that an input port reaches or that reach an output port.
+
+.. table:: Clock insertion delay
+
+   ======  ======  ===============================  =========  =========
+   Clock   Corner  Pins                             Min (ps)   Max (ps)
+   ======  ======  ===============================  =========  =========
+   clk     SS      registers (9,429)                245.7      322.7
+   clk     SS      SRAM clock pins (8)              272.0      319.1
+   clk     FF      registers                        139.6      186.6
+   clk     FF      SRAM clock pins                  156.4      185.6
+   hclk    SS      registers (90)                   60.7       74.4
+   hclk    FF      registers                        34.9       42.6
+   ======  ======  ===============================  =========  =========
+
+The skew at the port registers, as sign-off measures it (the largest
+distance of a port register's clock arrival from the mean), is 17.3 ps at SS
+for ``clk`` and 0.5 ps for ``hclk`` (run 005). The Liberty models count the
+insertion delay into every arc, so the top level times the block against
+the clock at its pin. The stream inputs need their data held 82 to 139 ps
+after the ``clk`` edge at the pin, depending on pin and corner (Section 8),
+which is about the insertion delay. The top level should therefore clock the
+FFT buffer's and the estimator's launching registers about that much after
+the block's pin, or add hold delay on the streams.
+
+4 Supply and power
+==================
+
+The block's supply pins are its M9 straps, 1.6 um wide and vertical, 10.8 um
+apart for each net with the nets alternating every 5.4 um. ``VSS`` straps
+stand at x = 2.78 + 10.8 k um (27 straps) and ``VDD`` straps at
+x = 8.18 + 10.8 k um (26 straps), left edges. East of the notch they run from
+y = 1.071 to 138.519 um, and under the notch they end at y = 82.7 um. The
+top level connects its own supply to these straps, and routes nothing over
+the block: the abstract obstructs M1 to M8 over the whole outline and M9
+between the straps. Only the notch is free on every layer.
+
+Sign-off feeds each rail over the whole length of its M9 straps, and then
+finds a static drop of 1.27% on ``VDD`` and 1.08% on ``VSS`` at the
+workload's power (run 005). A top level that feeds the straps at fewer points
+adds its own drop, and the two levels share the 3% of the specification.
+
+The power of the workload run at TT, from sign-off (run 005), is listed
+below. Each SRAM is counted at the 3 mW that the specification assumes for
+an active macro, plus the pin and leakage power of its typical-only view, so
+the SRAM and total figures are estimates.
+
+.. table:: Power of the workload run
+
+   ================================  ==========
+   Item                              mW
+   ================================  ==========
+   Total                             78.63
+   Clock network                     5.47
+   Registers                         15.06
+   Combinational logic               7.51
+   Leakage (in the total)            1.08
+   Each symbol-store SRAM            3.26 to 3.40
+   Each filter-state SRAM            3.31 to 3.33
+   ================================  ==========
+
+5 Estimator scaling
 ===================
 
 The estimator must deliver its channel estimate already multiplied by
@@ -107,7 +191,7 @@ leave a residue in every serving-cell RE. The estimate beat of a subcarrier
 without a serving-cell reference signal must still be sent, and its data is
 ignored.
 
-4 Reset sequencing
+6 Reset sequencing
 ==================
 
 Both resets are asserted asynchronously and released through two-stage
@@ -133,29 +217,117 @@ of the fabric domain alone leaves the core running, and the first access
 after it may wait until the core's acknowledge of the last request has
 fallen.
 
-5 Hand-off views
+7 Scan
+======
+
+Every flip-flop except the ten of the synchronizers is a scan flip-flop on
+one of eight chains. The chains are listed below, from the chain list of
+the views (``views/ncm_scan_chains.txt``), which gives every flip-flop in
+shift order and the polarity of the data at its SI pin.
+
+.. table:: Scan chains
+
+   =====  ======  =======  ============  =============  ==========
+   Chain  Clock   Length   Scan in       Scan out       Inverting
+   =====  ======  =======  ============  =============  ==========
+   0      clk     1,346    scan_in[0]    scan_out[0]    no
+   1      clk     1,346    scan_in[1]    scan_out[1]    no
+   2      clk     1,347    scan_in[2]    scan_out[2]    yes
+   3      clk     1,346    scan_in[3]    scan_out[3]    no
+   4      clk     1,347    scan_in[4]    scan_out[4]    yes
+   5      clk     1,346    scan_in[5]    scan_out[5]    no
+   6      clk     1,347    scan_in[6]    scan_out[6]    yes
+   7      hclk    84       scan_in[7]    scan_out[7]    no
+   =====  ======  =======  ============  =============  ==========
+
+The ASAP7 scan flip-flops have only QN, so each flip-flop inverts the
+shifted data, and a chain of odd length inverts from end to end.
+
+``test_mode`` is held high during the whole test. It bypasses both reset
+synchronizers, so that ``rst_n`` and ``hresetn`` act directly. ``scan_en``
+high selects shift, in which both clocks run at 100 MHz (10 ns), and every
+clock gate is enabled through its test enable. ``scan_en`` low selects
+capture. The mode ``shift`` of the constraints times shift and capture at
+the 10 ns period, with ``scan_en`` free. The clocks ``clk`` and ``hclk``
+each pulse from its own pin. Paths between them are bounded to one shift
+period and their hold is not checked. At-speed capture is not constrained.
+
+The ten synchronizer flip-flops (``u_core_reset``, ``u_fabric_reset``,
+``u_ahb.u_ack_sync``, ``u_ahb.u_core_sync`` and ``u_regs.u_req_sync``, two
+stages each) are left off the chains, because they have asynchronous resets
+and no ASAP7 scan flip-flop has one. The SRAM arrays are black boxes to scan
+and carry no built-in self-test.
+
+8 Hand-off views
 ================
 
-The views that are handed to chip integration are listed below. Timing views
-are written in one session per corner, from the functional constraints
-without the driving cells of the slow library.
+The views that are handed to chip integration are built by ``make views``
+from the routed database. The text views are committed under ``views/`` and
+sign-off holds them equal to the ones just built. The GDS, netlist and SPEF
+stay in the build folder.
 
 .. table:: Hand-off views
 
-   ========================  ==================================================
-   View                      Content
-   ========================  ==================================================
-   GDS                       Routed layout with the SRAM and cell layouts merged
-   LEF                       Abstract with the notched outline, pins and the
-                             M9 supply pins
-   Liberty, SS               0.63 V, 100 C
-   Liberty, TT               0.70 V, 25 C
-   Liberty, FF               0.77 V, 0 C
-   Netlist                   Scan-inserted gate-level netlist of the routed
-                             block, with scan_in[7:0] and scan_out[7:0]
-   SPEF                      Extracted parasitics of the routed block
-   SDC                       Constraints of mode func and mode shift
-   ========================  ==================================================
+   ===========================  ==============================================  =============================================
+   View                         Content                                         Checked by
+   ===========================  ==============================================  =============================================
+   ``5_finish.gds``             Routed layout with the SRAM and cell layouts    sign-off DRC and LVS
+                                merged
+   ``ncm.lef``                  Abstract: bounding box, notched outline by      outline check of the views script: no
+                                obstructions, pins, M9 supply pins              obstruction in the notch or over a pin's way
+                                                                                out, 454 pins
+   ``ncm_SS.lib``,              Timing models, 0.63 V 100 C, 0.70 V 25 C,       the block's own timing at the same corner,
+   ``ncm_TT.lib``,              0.77 V 0 C, each written in a session of its    48 figures each (below)
+   ``ncm_FF.lib``               own
+   ``ncm_func.sdc``,            Constraints of both modes, plain SDC that       read on the netlist with only the kit's
+   ``ncm_shift.sdc``            needs no file of this project                   Liberty, in each mode at every corner
+   ``ncm.v``                    Scan-inserted netlist of the routed block,      loaded by the SDC check and traced for the
+                                without fill, decap and tap cells               chain list; sign-off proves the routed
+                                                                                layout's netlist equal to the RTL
+   ``ncm_scan_chains.txt``      Chain, length, ports, clock and flip-flops in   traced through the netlist, every scan
+                                shift order                                     flip-flop on exactly one chain
+   ``ncm.spef``                 Extracted parasitics of the routed block        sign-off parasitics
+   ===========================  ==============================================  =============================================
 
-The scan chains invert, because the ASAP7 scan flip-flops have only QN.
-Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
+The models were compared with the block's own timing at each corner (run
+005). The largest difference over the 48 figures of a corner is 1.27 ps at
+SS, 0.93 ps at TT and 0.69 ps at FF. A few figures of the SS comparison are
+listed below, block and model.
+
+.. table:: Block timing against the SS model (ps, capacitance in fF)
+
+   ==============  =====  ==================  ========  ========
+   Pin             Clock  Figure              Block     Model
+   ==============  =====  ==================  ========  ========
+   sym_tdata[0]    clk    setup               6.93      6.93
+   sym_tdata[0]    clk    hold                111.51    111.51
+   est_tdata[0]    clk    setup               -11.08    -11.08
+   est_tdata[0]    clk    hold                139.19    139.19
+   rpt_tready      clk    setup               165.24    165.24
+   haddr[0]        hclk   setup               110.48    110.48
+   hwdata[0]       hclk   hold                -18.21    -18.21
+   htrans[1]       hclk   setup               250.10    250.73
+   sym_tready      clk    clock to out max    492.55    492.47
+   est_tready      clk    clock to out min    413.35    412.08
+   rpt_tvalid      clk    clock to out max    532.65    532.74
+   rpt_tdata[0]    clk    clock to out min    409.43    408.68
+   hrdata[0]       hclk   clock to out max    214.21    213.69
+   hreadyout       hclk   clock to out min    193.17    192.59
+   clk             clk    capacitance         6.30      6.30
+   hclk            hclk   capacitance         3.21      3.21
+   ==============  =====  ==================  ========  ========
+
+Setup and hold are given at the pin with no input delay: setup is the delay
+from the pin to the register plus its setup time, less the capture clock's
+insertion delay, and hold is the time the data must stay after the clock
+edge at the pin. Clock-to-output includes the insertion delay. The block's
+figures are timed on the routed block with its SPEF and the corner's
+Liberty, without clock uncertainty.
+
+The timing-model writer leaves out exceptions with ``-to`` or ``-through``.
+The only one on a port is the bound of two ``hclk`` periods from ``hresetn``
+to ``hreadyout`` and ``hresp``, so the models are tighter than the block
+there. The SRAM views are typical only, and every arc through an SRAM rests
+on them with a 10% derate at each corner, so those arcs are estimates. Of
+the port arcs, only the setup and hold of ``rpt_tready`` reach an SRAM (its
+read enables, through ``pipe_en``).

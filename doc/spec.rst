@@ -455,8 +455,12 @@ the cycle after every read and passes the macro output through in that
 cycle, so a stall never loses or repeats a read.
 
 ``pipe_en`` drives the enable pins of the pipeline's clock gates and the read
-enables of the SRAMs. Each clock gate (ICG, x2 to x4) drives at most 32
-registers, so no clock buffer sits below it. During a reset of the core
+enables of the SRAMs. Each clock gate drives at most 32 registers, so no
+clock buffer sits below it. A gate whose registers spread over more than
+40 um (half perimeter) is split into copies on the same enable, and each
+copy is sized by its register count: ICGx2 up to 10, ICGx3 up to 20, ICGx4
+up to 26 and ICGx5 above. A full group of 32 on an ICGx4 gave up to 63 ps of
+clock slew at TT, over the 60 ps limit. During a reset of the core
 domain every clock-gate enable is forced on, so that gated control registers
 see the reset. The path budget is derived below.
 
@@ -612,14 +616,17 @@ and rows.
 
 The die and core are polygons, so the notch has no rows. A placement blockage
 and routing blockages on M1 to M9 cover the notch as well, 0.2 um clear of
-its edges so that the stream pins there keep their spacing.
+its edges.
 
 10.2 Pins
 ---------
 
 Data enter on the two inner edges of the notch and leave on the east edge.
 The pin groups are listed below. Stream pins are 0.6 um deep, so that each
-reaches past the first routing cell under the notch edge.
+reaches past the first routing cell under the notch edge. They start 0.1 um
+inside the notch edge, because the router counts the notch as an
+obstruction, and a pin that meets it breaks the end-of-line spacing of M4
+and M5.
 
 .. table:: Pin placement
 
@@ -755,7 +762,7 @@ buffer tree.
 The outline was fixed when the RTL was frozen: a die of 279.180 x 139.590 um
 with a notch of 97.740 x 55.890 um at its north-west corner, from 54%
 utilization of the notched core (32,608 um2) by the cells and macros of the
-floorplan stage (Section 10.1). The routed block holds 48,440 cells.
+floorplan stage (Section 10.1). The routed block holds 50,345 cells.
 
 11 Sizing
 ==========

@@ -9,18 +9,22 @@ Run List
 Every run that decided something is listed below, with the stage it reached
 and its figures at that stage. Setup slack is at SS (0.63 V, 100 C) in the
 functional mode, hold at FF once the clock tree exists and with ideal clocks
-before it. DRC is the count that sign-off judges. Overflow
-is the global-route overflow in tracks, area the standard-cell area without
-macros. A record of each run stands beside this file.
+before it. DRC is given twice: the violations that the router reports after
+detailed routing, and the markers that sign-off's routing and DRC checks
+count. Overflow is the global-route overflow in tracks, area the
+standard-cell area without macros. A record of each run stands beside this
+file.
 
 .. table:: Runs
 
-   =====================  ==========  =========  ==========  =========  ========  ===  ==========
-   Run                    Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)
-   =====================  ==========  =========  ==========  =========  ========  ===  ==========
-   001-trial-synthesis    synthesis   -63        n/a         n/a        n/a       n/a  5,438
-   002-first-placement A  placement   -48.5      -1,556      n/a        n/a       n/a  n/a
-   002-first-placement G  placement   +43.3      0           -3.3       114       n/a  6,730
-   003-first-route        sign-off    +39.3      0           +5.6       0         0    6,908
-   004-routed-signoff     sign-off    +52.2      0           +5.4       0         0    7,048
-   =====================  ==========  =========  ==========  =========  ========  ===  ==========
+   =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
+   Run                    Stage       WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC     DRC       Area (um2)
+                                                                                  router  sign-off
+   =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
+   001-trial-synthesis    synthesis   -63        n/a         n/a        n/a       n/a     n/a       5,438
+   002-first-placement A  placement   -48.5      -1,556      n/a        n/a       n/a     n/a       n/a
+   002-first-placement G  placement   +43.3      0           -3.3       114       n/a     n/a       6,730
+   003-first-route        sign-off    +39.3      0           +5.6       0         554     0         6,908
+   004-routed-signoff     sign-off    +52.2      0           +5.4       0         554     0         7,048
+   005-clean-route        sign-off    +46.9      0           +9.5       0         0       0         7,252
+   =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
