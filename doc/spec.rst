@@ -650,8 +650,8 @@ first within a lane, with the handshake and user pins closest to the corner.
 Capture sits at that corner. ``rpt_tready`` takes the southern end of the
 report range, nearest the root of the ``pipe_en`` tree (Section 6). The gaps
 are those between the macro pairs (Section 10.3), and their pins stand at
-least 0.1 um clear of the macros. The exact positions are agreed with the FFT
-owner in the integration notes.
+least 0.1 um clear of the macros. The exact positions are given in the
+integration notes as the block's proposal to the FFT output buffer.
 
 10.3 Macro placement
 --------------------

@@ -27,4 +27,5 @@ file.
    003-first-route        sign-off    +39.3      0           +5.6       0         554     0         6,908
    004-routed-signoff     sign-off    +52.2      0           +5.4       0         554     0         7,048
    005-clean-route        sign-off    +46.9      0           +9.5       0         0       0         7,252
+   006-release            sign-off    +46.9      0           +9.5       0         0       0         7,252
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
