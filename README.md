@@ -36,7 +36,7 @@ figure. Figures marked 006 come from the clean `make signoff` of run 006
 | Cell gap | <= 8 cycles | 4 cycles | bench, `ef468b0` | specification, Section 4.2 |
 | SLVT share of cells | <= 28% | 15.5% (7,788 of 50,345) | 006, `5a09f7a` | `make vt-mix` on the routed DEF |
 | Core-domain skew | <= 80 ps | 40.0 ps (project script), 34.3 ps (sign-off) | 006, `5a09f7a` | `scripts/clock_skew.tcl`, sign-off clocks |
-| Starting utilization of the notched core | 54% | 54.3% at floorplan, 55.5% placed | 006, `5a09f7a` | `make check` |
+| Starting utilization of the notched core | 54% | 54.7% at floorplan (17,845 of 32,608 um2), 55.5% placed | 006, `5a09f7a` | floorplan stage, `make check` |
 | Static IR drop per rail, 3 mW per SRAM | <= 3% | 1.27% (VDD), 1.08% (VSS) | 006, `5a09f7a` | sign-off ir |
 | Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | 006, `5a09f7a` | sign-off routing |
 | Port delays (400, 355, 1,250 ps) | locked limits | met in both modes | 006, `5a09f7a` | sign-off sdc, slack |
