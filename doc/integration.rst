@@ -162,23 +162,24 @@ workload's power (run 005). A top level that feeds the straps at fewer points
 adds its own drop, and the two levels share the 3% of the specification.
 
 The power of the workload run at TT, from sign-off (run 005), is listed
-below. Each SRAM is counted at the 3 mW that the specification assumes for
-an active macro, plus the pin and leakage power of its typical-only view, so
-the SRAM and total figures are estimates.
+below. For each SRAM, sign-off adds the 3 mW that the specification assumes
+for an active macro to the power of the macro's typical-only view (3.26 to
+3.40 mW, nearly all of it the view's internal power). Each SRAM therefore
+counts both, and the SRAM and total figures are estimates on the high side.
 
 .. table:: Power of the workload run
 
-   ================================  ==========
-   Item                              mW
-   ================================  ==========
-   Total                             78.63
-   Clock network                     5.47
-   Registers                         15.06
-   Combinational logic               7.51
-   Leakage (in the total)            1.08
-   Each symbol-store SRAM            3.26 to 3.40
-   Each filter-state SRAM            3.31 to 3.33
-   ================================  ==========
+   ====================================  ============
+   Item                                  mW
+   ====================================  ============
+   Total                                 78.63
+   Clock network (buffers and gates)     5.47
+   Registers                             15.06
+   Combinational logic                   7.51
+   SRAMs, all eight                      50.59
+   Each SRAM, view and assumed 3 mW      6.26 to 6.40
+   Leakage (in the total)                1.08
+   ====================================  ============
 
 5 Estimator scaling
 ===================

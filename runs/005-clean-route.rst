@@ -47,6 +47,12 @@ notes, Section 2).
 
 The route stage now writes ``4_detailed_route.odb`` and stops when the
 router's report lists any violation, as the place stage does on its checks.
+Run on the clock-tree database of run 004, whose pins still met the notch,
+it stopped as intended::
+
+    detailed route: 554 violations
+    ROUTE STOPPED: detailed routing leaves 554 violations, listed in .../4_route_drc.rpt
+
 This run's detailed route ended with none.
 
 2 Margins

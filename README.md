@@ -63,7 +63,9 @@ Open or estimated:
 
 - SRAM timing and power rest on the kit's typical-only `fakeram_256x128`
   views, with a 10% derate at each corner. Every path and Liberty arc
-  through an SRAM, and the power and IR figures, are estimates.
+  through an SRAM, and the power and IR figures, are estimates. Sign-off
+  adds the specification's 3 mW per SRAM to the view's own 3.3 mW, so the
+  power figure is high (integration notes, Section 4).
 - ASAP7 has no antenna rules and no device-level LVS deck, so sign-off
   checks neither. Its DRC runs on 79 of the die's 392 windows.
 - The Liberty models leave out the bound of two `hclk` periods from
