@@ -719,16 +719,16 @@ keeps every cell within the 30 um rule.
 
 Utilization counts standard cells, tap cells and macros over the notched core
 of 32,608 um2. The outline stays fixed as the netlist changes, so the
-figures below, taken from the netlist of 40,686 cells, differ from those of
-the derivation.
+figures below, taken from the netlist of 42,674 cells (run 006), differ from
+those of the derivation.
 
 .. table:: Utilization
 
    ===============================  =========  ===========  ===========
    Stage                            Cells      Area (um2)   Utilization
    ===============================  =========  ===========  ===========
-   Floorplan, after the scan swap   45,974     17,713       54.3%
-   Placement, after repair          47,649     17,966       55.1%
+   Floorplan, after the scan swap   47,962     17,845       54.7%
+   Placement, after repair          50,337     18,110       55.5%
    Allowed after placement                                  50 to 64%
    ===============================  =========  ===========  ===========
 
