@@ -126,17 +126,18 @@ if {[llength $failures] > 0} {
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route \
+source flow/route_violations.tcl
+file delete -force $build_dir/4_route_drc.rpt
+tee -variable route_log [list detailed_route \
     -bottom_routing_layer $signal_layer_bottom \
     -top_routing_layer $signal_layer_top \
     -output_drc $build_dir/4_route_drc.rpt \
-    -verbose 1
+    -verbose 1]
 
-set drc_count 0
-if {[file exists $build_dir/4_route_drc.rpt]} {
-    set handle [open $build_dir/4_route_drc.rpt]
-    set drc_count [regexp -all -line {violation type} [read $handle]]
-    close $handle
+if {[catch {route_violations $build_dir/4_route_drc.rpt $route_log} drc_count]} {
+    write_db $build_dir/4_detailed_route.odb
+    puts "ROUTE STOPPED: $drc_count"
+    exit 1
 }
 puts "detailed route: $drc_count violations"
 if {$drc_count > 0} {
