@@ -38,10 +38,15 @@ done
 
 if [[ $scan == scan ]]; then
     ref_args+=(--remove-port scan_out)
-    # The candidate's scan outputs become inner wires, as they only carry the chains
+    # The candidate's scan outputs become inner wires, as they only carry the
+    # chains. The header lists the port inline or on a line of its own.
     sed -e 's/^\(\s*\)output\(\s.*\)\bscan_out\s*;/\1wire\2scan_out;/' \
-        -e '0,/);/s/,\s*scan_out\b//' \
+        -e '0,/);/{/^\s*scan_out\s*,\s*$/d;s/,\s*scan_out\b//}' \
         "$netlist" > "$work"/candidate/ncm.v
+    if sed -n '0,/);/p' "$work"/candidate/ncm.v | grep -q '\bscan_out\b'; then
+        echo "equiv.sh: scan_out is still in the header of $netlist" >&2
+        exit 1
+    fi
 else
     cp "$netlist" "$work"/candidate/ncm.v
 fi
