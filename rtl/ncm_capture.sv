@@ -267,11 +267,13 @@ module ncm_capture (
     assign est_pair[34*a +: 17]    = est_i - est_q;
   end
 
+  // Beat and RSSI registers load valid beats only. Beats come far less often
+  // than ticks, so the pipeline enable alone would clock them for nothing.
   ncm_pipe_reg #(
     .WIDTH (277)
   ) u_c1 (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & beat_accept),
     .test_enable (scan_en),
     .d           ({sym_data,
                    est_pair,
@@ -376,7 +378,7 @@ module ncm_capture (
     .WIDTH (138)
   ) u_c2 (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & c1_valid),
     .test_enable (scan_en),
     .d           ({clean, c1_k, c1_buffer}),
     .q           ({write_data, write_k, write_buffer})
@@ -430,7 +432,7 @@ module ncm_capture (
     .WIDTH (204)
   ) u_r2 (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & c1_valid),
     .test_enable (scan_en),
     .d           ({high_sum, cross_sum, low_sum}),
     .q           ({r2_high, r2_cross, r2_low})
@@ -453,7 +455,7 @@ module ncm_capture (
     .WIDTH (128)
   ) u_r3 (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & c2_valid),
     .test_enable (scan_en),
     .d           (antenna_power),
     .q           (r3_power)
@@ -465,6 +467,7 @@ module ncm_capture (
 
   logic [33:0] beat_term;
   logic [33:0] r4_term;
+  logic        r3_valid;
 
   assign beat_term = ({2'b00, r3_power[0]} + {2'b00, r3_power[1]})
                    + ({2'b00, r3_power[2]} + {2'b00, r3_power[3]});
@@ -473,7 +476,7 @@ module ncm_capture (
     .WIDTH (34)
   ) u_r4 (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & r3_valid),
     .test_enable (scan_en),
     .d           (beat_term),
     .q           (r4_term)
@@ -521,7 +524,6 @@ module ncm_capture (
   logic r2_first;
   logic r2_last;
   logic r2_buffer;
-  logic r3_valid;
   logic r3_first;
   logic r3_last;
   logic r3_buffer;

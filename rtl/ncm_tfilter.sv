@@ -78,6 +78,8 @@ module ncm_tfilter (
     .q           (record[1])
   );
 
+  // From stage 2 on, records and filter state move only with their pair,
+  // which comes at most every second tick, to save clock power
   for (genvar j = 2; j <= IIR; j++) begin : g_record
     localparam int WIDTH = (j < IIR - 1) ? 16 : ((j == IIR - 1) ? 13 : 12);
 
@@ -85,7 +87,7 @@ module ncm_tfilter (
       .WIDTH (WIDTH)
     ) u_record (
       .clk         (clk),
-      .enable      (stage_en),
+      .enable      (stage_en & pair_valid[j-1]),
       .test_enable (scan_en),
       .d           (record[j-1][WIDTH-1:0]),
       .q           (record[j][WIDTH-1:0])
@@ -117,7 +119,7 @@ module ncm_tfilter (
       .WIDTH (128)
     ) u_state (
       .clk         (clk),
-      .enable      (stage_en),
+      .enable      (stage_en & pair_valid[j-1]),
       .test_enable (scan_en),
       .d           (state_value[j-1]),
       .q           (state_value[j])
@@ -154,7 +156,7 @@ module ncm_tfilter (
     .WIDTH (144)
   ) u_previous (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & pair_valid[IIR-3]),
     .test_enable (scan_en),
     .d           (rotated),
     .q           (rotated_previous)
@@ -164,7 +166,7 @@ module ncm_tfilter (
     .WIDTH (160)
   ) u_lead (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & pair_valid[IIR-3]),
     .test_enable (scan_en),
     .d           (lead_d),
     .q           (lead)
@@ -199,7 +201,7 @@ module ncm_tfilter (
     .WIDTH (128)
   ) u_average (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & pair_valid[IIR-2]),
     .test_enable (scan_en),
     .d           (average_d),
     .q           (average)
@@ -209,7 +211,7 @@ module ncm_tfilter (
     .WIDTH (136)
   ) u_step (
     .clk         (clk),
-    .enable      (stage_en),
+    .enable      (stage_en & pair_valid[IIR-2]),
     .test_enable (scan_en),
     .d           (step_d),
     .q           (step)
