@@ -190,7 +190,43 @@ foreach gap $pair_gaps pins {{scan_in* scan_en test_mode} {clk rst_n} scan_out*}
         -region bottom:[expr {$low + $gap_inset}]-[expr {$high - $gap_inset}]
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The released abstract fixes the footprint. The pin placer's choice within
+# these regions follows the netlist, so once an abstract is released every
+# pin that the placer would place stands where the abstract has it.
+set released_abstract views/ncm.lef
+if {[file exists $released_abstract]} {
+    set handle [open $released_abstract]
+    set port ""
+    set layer ""
+    set released [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*PIN (\S+)} $line -> port]} {
+            set layer ""
+        } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        } elseif {$port ne "" && $layer ne "" && ![dict exists $released $port] &&
+                  [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            dict set released $port [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    close $handle
+
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] > 0 &&
+            [[lindex [$bterm getBPins] 0] getPlacementStatus] ne "NONE"} {
+            continue
+        }
+        if {![dict exists $released $port]} {
+            error "port $port has no pin in the released abstract $released_abstract"
+        }
+        lassign [dict get $released $port] layer x1 y1 x2 y2
+        place_pin -pin_name $port -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
+            -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+    }
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # -----------------------------------------------------------------------------
 # Keep-outs and taps
