@@ -59,3 +59,25 @@ proc report_slacks {scenes} {
         }
     }
 }
+
+# -----------------------------------------------------------------------------
+# Hold slack by endpoint
+# -----------------------------------------------------------------------------
+
+# Worst hold path of every endpoint under the limit, over the given scenes,
+# as a dict from pin name to slack, data arrival and required time (the
+# kit's time unit is the ps)
+proc hold_slacks {scenes limit_ps} {
+    set slacks [dict create]
+    foreach scene $scenes {
+        foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max $limit_ps] {
+            set pin   [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $pin] || $slack < [lindex [dict get $slacks $pin] 0]} {
+                dict set slacks $pin [list $slack [get_property $path arrival] [get_property $path required]]
+            }
+        }
+    }
+    return $slacks
+}

@@ -180,9 +180,13 @@ report_cts
 # -----------------------------------------------------------------------------
 
 # Each SRAM clock pin loads as much as 50 registers, so it gets a buffer of its
-# own beside the macro, fed from the net that feeds the nearest register leaf.
-# The SRAM then sees about the latency of the registers around it.
+# own beside the macro. Fed from the net that feeds the nearest register leaf,
+# it clocked the SRAM about 30 ps after the registers that drive its write
+# data, whose hold then took 782 hold buffers while their setup had over
+# 300 ps to spare. The buffer is fed one level further up the tree, which
+# brings the SRAM clock close to the leaves' own arrival.
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_levels_up 1
 
 proc pin_centre {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -240,6 +244,18 @@ foreach {iterm port} $sram_clocks {
         }
     }
     set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+        set parent NULL
+        foreach driver [$feed getITerms] {
+            if {[$driver isOutputSignal]} {
+                set parent [$driver getInst]
+            }
+        }
+        if {$parent eq "NULL" || [[$parent getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+            break
+        }
+        set feed [[$parent findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
@@ -252,6 +268,176 @@ foreach {iterm port} $sram_clocks {
     incr index
 }
 global_connect
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Scan chains in clock-net order
+# -----------------------------------------------------------------------------
+
+# Placement stitched the chains by location alone, so half the hops linked
+# flip-flops on different gates or leaves, and the skew between them cost a
+# hold buffer on about every second such hop. Each chain keeps its
+# flip-flops and ports, and is stitched again so that it takes the
+# flip-flops of one clock net in a row, nearest first, each SI pin straight
+# on the QN net before it. Groups follow in the order in which the placed
+# chain met them. Buffers and inverters left without loads are removed.
+proc scan_flop_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+            set found [scan_flop_load [[[$iterm getInst] findITerm Y] getNet]]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+# Pin where the path to a scan output begins: the input of the first cell of
+# the run of buffers and inverters that serves the port alone, or the port
+# itself. Cells ahead of it also drive functional loads and stay as they are.
+proc scan_out_pin {block port} {
+    set bterm [$block findBTerm $port]
+    set pin $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set driver NULL
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$driver eq "NULL" || $loads != 1 || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $pin
+        }
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
+    }
+}
+
+proc chain_flops {block chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head [scan_flop_load $net]
+    set flops {}
+    set si $head
+    while {$si ne "NULL"} {
+        set inst [$si getInst]
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend flops $inst
+        set si [scan_flop_load [[$inst findITerm QN] getNet]]
+    }
+    return [list [$head getNet] $flops]
+}
+
+proc place_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set chain_count [expr {$scan_chains_core + $scan_chains_fabric}]
+set hops_before 0
+set hops_after  0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [chain_flops $block $chain] head_net flops
+    set tail [scan_out_pin $block "scan_out\[$chain\]"]
+
+    # Clock nets in the order the placed chain met them
+    set groups [dict create]
+    set index 0
+    set previous ""
+    foreach inst $flops {
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $clock ne $previous} {
+            incr hops_before
+        }
+        set previous $clock
+        dict lappend groups $clock $inst
+        dict lappend group_index $clock $index
+        incr index
+    }
+    set keyed {}
+    dict for {clock members} $groups {
+        set indices [dict get $group_index $clock]
+        lappend keyed [list [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}] $clock]
+    }
+    unset group_index
+
+    # Nearest flip-flop first within each clock net
+    set ordered {}
+    set here [place_of [lindex $flops 0]]
+    foreach item [lsort -real -index 0 $keyed] {
+        set left [dict get $groups [lindex $item 1]]
+        while {[llength $left] > 0} {
+            set best 0
+            set best_distance -1
+            for {set i 0} {$i < [llength $left]} {incr i} {
+                set d [distance $here [place_of [lindex $left $i]]]
+                if {$best_distance < 0 || $d < $best_distance} {
+                    set best $i
+                    set best_distance $d
+                }
+            }
+            set inst [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend ordered $inst
+            set here [place_of $inst]
+        }
+        incr hops_after
+    }
+    incr hops_after -1
+
+    if {[llength $ordered] != [llength $flops]} {
+        error "scan chain $chain: [llength $ordered] flip-flops after ordering, [llength $flops] before"
+    }
+
+    # Stitch again
+    foreach inst $ordered {
+        [$inst findITerm SI] disconnect
+    }
+    set net $head_net
+    foreach inst $ordered {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                set removed 1
+            }
+        }
+    }
+    puts [format "scan chain %d: %4d flip-flops, %3d clock nets" $chain [llength $ordered] [dict size $groups]]
+}
+puts "scan hops between clock nets: $hops_before before ordering, $hops_after after"
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -279,7 +465,9 @@ estimate_parasitics -placement
 unset_dont_use $repair_extra_cells
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

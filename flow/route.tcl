@@ -72,8 +72,20 @@ report_slacks $scenes
 set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps
+
+# Setup repair runs only for a path under the margin. With setup met it
+# still resized 8,256 cells here, 4,716 of them to a faster Vt, and left
+# 2,287 endpoints under the hold margin.
+lassign [slack_summary func_slow max] setup_wns
+if {$setup_wns < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps
+} else {
+    puts [format "setup repair skipped: WNS %.1f ps is over the margin of %.1f ps" $setup_wns $setup_margin_ps]
+}
+
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 
@@ -81,6 +93,11 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_slacks $scenes
 report_design_area
+
+# Hold slack on global routes, to be set against the extracted one
+set fast_scenes {func_fast shift_fast}
+set hold_limit_ps 60.0
+set hold_on_routes [hold_slacks $fast_scenes $hold_limit_ps]
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -176,3 +193,54 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/4_route.spef
 read_spef $build_dir/4_route.spef
 report_slacks $scenes
+
+# Hold lost from global routes to extraction, by kind of endpoint: SRAM
+# pins, scan inputs and the rest. The loss is split into the change of the
+# data arrival and that of the required time, which follows the capture clock.
+set hold_extracted [hold_slacks $fast_scenes 1000.0]
+foreach kind {sram scan other} {
+    set losses($kind) {}
+}
+set worst_losses {}
+dict for {pin figures} $hold_on_routes {
+    if {![dict exists $hold_extracted $pin]} {
+        continue
+    }
+    lassign $figures slack arrival required
+    lassign [dict get $hold_extracted $pin] slack_rc arrival_rc required_rc
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set kind sram
+    } elseif {[file tail $pin] eq "SI"} {
+        set kind scan
+    } else {
+        set kind other
+    }
+    set loss [expr {$slack - $slack_rc}]
+    lappend losses($kind) [list $loss [expr {$arrival_rc - $arrival}] [expr {$required_rc - $required}]]
+    lappend worst_losses [list $loss [expr {$arrival_rc - $arrival}] [expr {$required_rc - $required}] $slack_rc $pin]
+}
+proc mean {values} {
+    return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}]
+}
+set handle [open $build_dir/4_route_hold_loss.rpt w]
+puts $handle [format "%-6s %6s %9s %9s %9s %11s %11s" kind ends "mean ps" "worst ps" "best ps" "data mean" "req mean"]
+foreach kind {sram scan other} {
+    set values [lmap item $losses($kind) {lindex $item 0}]
+    if {[llength $values] == 0} {
+        puts $handle [format "%-6s %6d" $kind 0]
+        continue
+    }
+    puts $handle [format "%-6s %6d %9.1f %9.1f %9.1f %11.1f %11.1f" $kind [llength $values] [mean $values] \
+        [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values] \
+        [mean [lmap item $losses($kind) {lindex $item 1}]] [mean [lmap item $losses($kind) {lindex $item 2}]]]
+}
+puts $handle ""
+puts $handle [format "%8s %10s %10s %10s  %s" "loss ps" "data ps" "req ps" "slack ps" endpoint]
+foreach item [lrange [lsort -real -decreasing -index 0 $worst_losses] 0 19] {
+    lassign $item loss data req slack_rc pin
+    puts $handle [format "%8.1f %10.1f %10.1f %10.1f  %s" $loss $data $req $slack_rc $pin]
+}
+close $handle
+puts "hold lost from global routes to extraction, endpoints under $hold_limit_ps ps:"
+puts [exec cat $build_dir/4_route_hold_loss.rpt]

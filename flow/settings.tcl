@@ -108,4 +108,8 @@ set repair_margin_ps    40.0
 set repair_tns_percent  100
 set repair_extra_cells  *_ASAP7_75t_SL
 set slvt_share_max      28.0
+
+# The kit's hold cells, free for hold repair alone. The xp sizes stay out of
+# every other repair.
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set enable_slack_min_ps 40.0
