@@ -63,7 +63,8 @@ place: floorplan
 
 CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
 ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/route.tcl flow/route_violations.tcl
-FINISH_INPUTS = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
+ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
 VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
 
@@ -74,6 +75,7 @@ KIT_GDS   = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 cts_run    = $(LAYOUT_ENV) $(PNR_CMD) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 || { tail -20 $(PNR_DIR)/3_cts.log; exit 1; }; \
 	$(LAYOUT_ENV) DEF=$(PNR_DIR)/3_cts.def $(PNR_CMD) scripts/clock_skew.tcl > $(PNR_DIR)/3_cts_skew.log 2>&1 || { tail -20 $(PNR_DIR)/3_cts_skew.log; exit 1; }; tail -1 $(PNR_DIR)/3_cts_skew.log
 route_run  = $(LAYOUT_ENV) $(PNR_CMD) flow/route.tcl > $(PNR_DIR)/4_route.log 2>&1 || { tail -20 $(PNR_DIR)/4_route.log; exit 1; }
+eco_run    = $(LAYOUT_ENV) $(PNR_CMD) flow/eco.tcl > $(PNR_DIR)/4_eco.log 2>&1 || { tail -20 $(PNR_DIR)/4_eco.log; exit 1; }
 finish_run = $(LAYOUT_ENV) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish.log; exit 1; }; \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt --output $(PNR_DIR)/klayout.lyt \
 	    --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(PNR_DIR)) && \
@@ -97,7 +99,10 @@ cts: place
 route: cts
 	$(call restage,route,$(ROUTE_INPUTS),$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def,$(route_run))
 
-finish: route
+eco: route
+	$(call restage,eco,$(ECO_INPUTS),$(PNR_DIR)/4_eco.odb $(PNR_DIR)/4_eco.def,$(eco_run))
+
+finish: eco
 	$(call restage,finish,$(FINISH_INPUTS),$(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.gds $(PNR_DIR)/5_finish.v,$(finish_run))
 
 views: finish
@@ -149,13 +154,40 @@ signoff-sources: | build
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY) --out build/signoff/sources -j $(THREADS)
 
 # The whole block from the RTL to GDS and its views, the sign-off command,
-# then the project's own checks: floorplan and scan targets, SLVT share of the
-# routed block, four-state reset and scan shift (the clock skew is checked in
-# the cts stage and the symbol time by the bench's goal)
+# then the project's own checks: floorplan and scan targets, four-state
+# reset, scan shift through the hand-off netlist, SLVT share of the routed
+# block (the clock skew is checked in the cts stage and the symbol time by
+# the bench's goal), and the reports of hold buffers, leakage and clock
+# gating
 signoff: finish views limits | build
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
-	$(MAKE) --no-print-directory check reset-x scan-shift
+	$(MAKE) --no-print-directory check reset-x
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(PNR_DIR)/views/ncm.v SCAN_DIR=build/scan_shift_final
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
+	$(MAKE) --no-print-directory reports
+
+# -----------------------------------------------------------------------------
+# Reports on the routed block
+# -----------------------------------------------------------------------------
+
+# Hold buffers by the path they pad, leakage at TT and at SS 100 C, and the
+# clock-gate coverage and clock power of the workload that sign-off measured
+REPORT_DIR = $(PNR_DIR)/reports
+SIGNOFF_ACTIVITY = build/signoff/full/activity/activity.tcl
+SIGNOFF_POWER    = build/signoff/full/power/instances.tsv
+
+reports: finish
+	@mkdir -p $(REPORT_DIR)
+	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb EARLIER_DEF=$(PNR_DIR)/3_cts.def HOLD_REPORT=$(REPORT_DIR)/hold_buffers.rpt \
+	    $(PNR_CMD) scripts/hold_buffers.tcl > $(REPORT_DIR)/hold_buffers.log 2>&1 || { tail -20 $(REPORT_DIR)/hold_buffers.log; exit 1; }
+	cat $(REPORT_DIR)/hold_buffers.rpt
+	for corner in TT SS; do \
+	    $(LAYOUT_ENV) CORNER=$$corner ODB=$(PNR_DIR)/5_finish.odb LEAKAGE_REPORT=$(REPORT_DIR)/leakage_$$corner.rpt \
+	        $(PNR_CMD) scripts/leakage_report.tcl > $(REPORT_DIR)/leakage_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/leakage_$$corner.log; exit 1; }; \
+	    cat $(REPORT_DIR)/leakage_$$corner.rpt; \
+	done
+	scripts/clock_gating_report.py $(PNR_DIR)/5_finish.v $(SIGNOFF_ACTIVITY) $(SIGNOFF_POWER) > $(REPORT_DIR)/clock_gating.rpt
+	cat $(REPORT_DIR)/clock_gating.rpt
 
 image: place
 	@rm -f $(PNR_DIR)/2_place.png
@@ -212,6 +244,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/cases
+	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route finish views views-update limits early check signoff-sources signoff image image-final ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits early check signoff-sources signoff reports image image-final ci clean

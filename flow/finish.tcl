@@ -6,11 +6,11 @@ source flow/settings.tcl
 set_thread_count $threads
 
 # -----------------------------------------------------------------------------
-# Corners, modes and routed database
+# Corners, modes and database after the ECO
 # -----------------------------------------------------------------------------
 
 source flow/corners.tcl
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_eco.odb
 
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
