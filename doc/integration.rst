@@ -118,7 +118,7 @@ edge among the AHB-Lite pins (y = 89.580 um, M4).
 
 The insertion delay from each clock pin to the registers and macros is listed
 below, from the limits report of the final layout (``make limits``, run
-005), with the 5% derate of the early and late paths. The port registers are
+009), with the 5% derate of the early and late paths. The port registers are
 those that an input port reaches or that reach an output port.
 
 .. table:: Clock insertion delay
@@ -126,21 +126,24 @@ those that an input port reaches or that reach an output port.
    ======  ======  ===============================  =========  =========
    Clock   Corner  Pins                             Min (ps)   Max (ps)
    ======  ======  ===============================  =========  =========
-   clk     SS      registers (9,429)                245.7      322.7
-   clk     SS      SRAM clock pins (8)              272.0      319.1
-   clk     FF      registers                        139.6      186.6
-   clk     FF      SRAM clock pins                  156.4      185.6
-   hclk    SS      registers (90)                   60.7       74.4
-   hclk    FF      registers                        34.9       42.6
+   clk     SS      registers (9,429)                246.8      320.2
+   clk     SS      SRAM clock pins (8)              248.6      288.2
+   clk     FF      registers                        144.9      186.2
+   clk     FF      SRAM clock pins                  145.7      169.1
+   hclk    SS      registers (90)                   67.1       82.1
+   hclk    FF      registers                        38.0       46.2
    ======  ======  ===============================  =========  =========
 
 The skew at the port registers, as sign-off measures it (the largest
-distance of a port register's clock arrival from the mean), is 17.3 ps at SS
-for ``clk`` and 0.5 ps for ``hclk`` (run 005). The Liberty models count the
-insertion delay into every arc, so the top level times the block against
-the clock at its pin. The stream inputs need their data held 82 to 139 ps
-after the ``clk`` edge at the pin, depending on pin and corner (Section 8),
-which is about the insertion delay. The top level should therefore clock the
+distance of a port register's clock arrival from the mean), is 12.4 ps at SS
+for ``clk`` and 1.1 ps for ``hclk`` in the functional mode (run 009). The
+SRAM clock pins are fed one tree level above the register leaves, so they
+see slightly less insertion delay than the registers. The Liberty models
+count the insertion delay into every arc, so the top level times the block
+against the clock at its pin. The stream inputs need their data held 94 to
+154 ps after the ``clk`` edge at the pin, over the first and last data pins
+and the valid pin of each stream at the three corners (Section 8), which is
+about the insertion delay less the path to the first register. The top level should therefore clock the
 FFT buffer's and the estimator's launching registers about that much after
 the block's pin, or add hold delay on the streams.
 
@@ -157,13 +160,13 @@ the block: the abstract obstructs M1 to M8 over the whole outline and M9
 between the straps. Only the notch is free on every layer.
 
 Sign-off feeds each rail over the whole length of its M9 straps, and then
-finds a static drop of 1.27% on ``VDD`` and 1.08% on ``VSS`` at the
-workload's power (run 005). A top level that feeds the straps at fewer points
+finds a static drop of 1.18% on ``VDD`` and 1.26% on ``VSS`` at the
+workload's power (run 009). A top level that feeds the straps at fewer points
 adds its own drop, and the two levels share the 3% of the specification.
 
-The power of the workload run at TT, from sign-off (run 005), is listed
+The power of the workload run at TT, from sign-off (run 009), is listed
 below. For each SRAM, sign-off adds the 3 mW that the specification assumes
-for an active macro to the power of the macro's typical-only view (3.26 to
+for an active macro to the power of the macro's typical-only view (3.24 to
 3.40 mW, nearly all of it the view's internal power). Each SRAM therefore
 counts both, and the SRAM and total figures are estimates on the high side.
 
@@ -172,13 +175,13 @@ counts both, and the SRAM and total figures are estimates on the high side.
    ====================================  ============
    Item                                  mW
    ====================================  ============
-   Total                                 78.63
-   Clock network (buffers and gates)     5.47
-   Registers                             15.06
-   Combinational logic                   7.51
-   SRAMs, all eight                      50.59
-   Each SRAM, view and assumed 3 mW      6.26 to 6.40
-   Leakage (in the total)                1.08
+   Total                                 73.72
+   Clock network (buffers and gates)     5.02
+   Registers                             11.89
+   Combinational logic                   6.46
+   SRAMs, all eight                      50.35
+   Each SRAM, view and assumed 3 mW      6.24 to 6.40
+   Leakage (in the total)                1.06
    ====================================  ============
 
 5 Estimator scaling
@@ -242,7 +245,10 @@ shift order and the polarity of the data at its SI pin.
    =====  ======  =======  ============  =============  ==========
 
 The ASAP7 scan flip-flops have only QN, so each flip-flop inverts the
-shifted data, and a chain of odd length inverts from end to end.
+shifted data, and a chain of odd length inverts from end to end. Within a
+chain the flip-flops of one clock net (a clock gate's output or a tree
+leaf) follow each other, so that only 665 shift hops in all cross from one
+clock net to another and need hold padding against the skew between them.
 
 ``test_mode`` is held high during the whole test. It bypasses both reset
 synchronizers, so that ``rst_n`` and ``hresetn`` act directly. ``scan_en``
@@ -291,8 +297,8 @@ stay in the build folder.
    ===========================  ==============================================  =============================================
 
 The models were compared with the block's own timing at each corner (run
-005). The largest difference over the 48 figures of a corner is 1.27 ps at
-SS, 0.93 ps at TT and 0.69 ps at FF. A few figures of the SS comparison are
+009). The largest difference over the 48 figures of a corner is 0.95 ps at
+SS, 0.79 ps at TT and 0.60 ps at FF. A few figures of the SS comparison are
 listed below, block and model.
 
 .. table:: Block timing against the SS model (ps, capacitance in fF)
@@ -300,22 +306,22 @@ listed below, block and model.
    ==============  =====  ==================  ========  ========
    Pin             Clock  Figure              Block     Model
    ==============  =====  ==================  ========  ========
-   sym_tdata[0]    clk    setup               6.93      6.93
-   sym_tdata[0]    clk    hold                111.51    111.51
-   est_tdata[0]    clk    setup               -11.08    -11.08
-   est_tdata[0]    clk    hold                139.19    139.19
-   rpt_tready      clk    setup               165.24    165.24
-   haddr[0]        hclk   setup               110.48    110.48
-   hwdata[0]       hclk   hold                -18.21    -18.21
-   htrans[1]       hclk   setup               250.10    250.73
-   sym_tready      clk    clock to out max    492.55    492.47
-   est_tready      clk    clock to out min    413.35    412.08
-   rpt_tvalid      clk    clock to out max    532.65    532.74
-   rpt_tdata[0]    clk    clock to out min    409.43    408.68
-   hrdata[0]       hclk   clock to out max    214.21    213.69
-   hreadyout       hclk   clock to out min    193.17    192.59
-   clk             clk    capacitance         6.30      6.30
-   hclk            hclk   capacitance         3.21      3.21
+   sym_tdata[0]    clk    setup               0.78      0.78
+   sym_tdata[0]    clk    hold                127.83    127.83
+   est_tdata[0]    clk    setup               28.56     28.56
+   est_tdata[0]    clk    hold                124.76    124.76
+   rpt_tready      clk    setup               192.58    192.58
+   haddr[0]        hclk   setup               113.03    113.02
+   hwdata[0]       hclk   hold                -18.04    -18.04
+   htrans[1]       hclk   setup               245.27    245.98
+   sym_tready      clk    clock to out max    606.17    606.25
+   est_tready      clk    clock to out min    548.81    547.86
+   rpt_tvalid      clk    clock to out max    653.66    654.27
+   rpt_tdata[0]    clk    clock to out min    408.84    408.30
+   hrdata[0]       hclk   clock to out max    218.51    217.84
+   hreadyout       hclk   clock to out min    194.38    193.77
+   clk             clk    capacitance         6.56      6.56
+   hclk            hclk   capacitance         4.38      4.38
    ==============  =====  ==================  ========  ========
 
 Setup and hold are given at the pin with no input delay: setup is the delay

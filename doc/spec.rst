@@ -464,6 +464,15 @@ clock slew at TT, over the 60 ps limit. During a reset of the core
 domain every clock-gate enable is forced on, so that gated control registers
 see the reset. The path budget is derived below.
 
+Register banks whose data a valid bit qualifies, and which hold data in
+far fewer cycles than ``pipe_en`` is high, are gated by ``stage_en`` AND the
+valid bit of the stage that feeds them. These are the capture beat and RSSI
+stages (a beat in about one cycle in seven on the workload) and, in the time
+filter, the filter-state delay line, the pair records from stage 2 on and
+the pair operands (a pair at most every second cycle). Every consumer of
+these registers reads them only with the same valid bit, so their contents
+between valid beats are never used.
+
 .. table:: Budget of the path from rpt_tready to the clock-gate enables
 
    ==================================================  ======
@@ -719,7 +728,7 @@ keeps every cell within the 30 um rule.
 
 Utilization counts standard cells, tap cells and macros over the notched core
 of 32,608 um2. The outline stays fixed as the netlist changes, so the
-figures below, taken from the netlist of 42,674 cells (run 006), differ from
+figures below, taken from the netlist of 41,499 cells (run 009), differ from
 those of the derivation.
 
 .. table:: Utilization
@@ -727,8 +736,8 @@ those of the derivation.
    ===============================  =========  ===========  ===========
    Stage                            Cells      Area (um2)   Utilization
    ===============================  =========  ===========  ===========
-   Floorplan, after the scan swap   47,962     17,845       54.7%
-   Placement, after repair          50,337     18,110       55.5%
+   Floorplan, after the scan swap   46,787     17,766       54.5%
+   Placement, after repair          49,332     18,036       55.3%
    Allowed after placement                                  50 to 64%
    ===============================  =========  ===========  ===========
 
@@ -756,13 +765,49 @@ chain starts at its scan_in pin and ends at scan_out through a buffer.
 scan_en is freed from its case analysis for design repair, so that it gets a
 buffer tree.
 
+Once the clock tree stands, each chain is stitched again with the same
+flip-flops and ports: the flip-flops of one clock net (a gate's output or a
+tree leaf) in a row, nearest first, and the nets in the order in which the
+placed chain met them. A hop between two clock nets pays their skew in hold,
+so the chains keep about 665 such hops, one for each change of net, against
+5,477 in placement order.
+
 10.7 Outline at RTL freeze
 --------------------------
 
 The outline was fixed when the RTL was frozen: a die of 279.180 x 139.590 um
 with a notch of 97.740 x 55.890 um at its north-west corner, from 54%
 utilization of the notched core (32,608 um2) by the cells and macros of the
-floorplan stage (Section 10.1). The routed block holds 50,345 cells.
+floorplan stage (Section 10.1). The routed block holds 46,453 cells without
+taps. From release 1.0 on, the released abstract fixes the pins as well:
+every pin that the pin placer places within its region (Section 10.2) takes
+the position of its pin in the released abstract, since the placer's choice
+follows the netlist.
+
+10.8 Clock tree, hold and Vt
+----------------------------
+
+Each SRAM clock pin loads as much as 50 registers and gets an LVT BUFx8 of
+its own beside the macro. The buffer is fed from the net one level above the
+nearest register leaf, so that the SRAM is clocked close to the arrival of
+the registers that write into it. Fed from the leaf's own input net, it
+clocked the SRAM about 30 ps late, and the write data, whose setup slack is
+over 300 ps at SS, needed 782 hold buffers.
+
+Hold repair aims at 15 ps after the clock tree and at 20 ps on global
+routes, and may use the kit's hold cells HB1xp67 to HB4xp67. From global
+routes to extraction an endpoint's hold slack at FF lost up to 24 ps or
+gained up to 21 ps. The mean change is near zero, because the clock and the
+data both arrive about 20 ps earlier on the extracted wires, but a long data
+net can speed up 20 ps more than its clock. The 20 ps margin covers that. Setup repair on
+global routes runs only when a path is under its 25 ps margin, since a
+repair with setup met resizes cells throughout the design.
+
+After routing, a Vt recovery stage takes each SLVT and LVT cell, from the
+most setup slack down, to RVT where the paths through it keep 32 ps at SS
+on extracted wires, else from SLVT to LVT. The three Vt flavours share
+footprint and pins, so no wire moves, and fill is laid again for the new
+implants. Clock gates, clock buffers and the ``pipe_en`` tree keep LVT.
 
 11 Sizing
 ==========
