@@ -69,7 +69,12 @@ no wire moves. Clock gates, clock buffers and the ``pipe_en`` tree keep LVT
 of its neighbours, and the block is extracted and timed again. In this run
 it swapped 2,628 cells from SLVT to RVT, 1,055 from SLVT to LVT and 5,152
 from LVT to RVT, and took SLVT from 6,778 to 3,094 cells (6.7%). The flow's
-own timing after it: setup +30.0 ps at SS, hold +14.8 ps at FF.
+own timing after it: setup +30.0 ps at SS, hold +14.8 ps at FF. The stage
+stops under 25 ps of setup at SS or 8 ps of hold at FF. With its setup floor
+raised to 100 ps on a copy, it stopped on the layout of run 009 as
+intended::
+
+    ECO FAILED: setup WNS 29.7 ps at the slow corner is below 100.0 ps
 
 4 Result
 ========

@@ -13,7 +13,8 @@ before it. DRC is given twice: the violations that the router reports after
 detailed routing, and the markers that sign-off's routing and DRC checks
 count. Overflow is the global-route overflow in tracks, area the
 standard-cell area without macros. A record of each run stands beside this
-file.
+file. Runs 007 and 008 were judged by a part of sign-off only, listed in
+their records, so their sign-off DRC count is not given.
 
 .. table:: Runs
 
@@ -28,4 +29,7 @@ file.
    004-routed-signoff     sign-off    +52.2      0           +5.4       0         554     0         7,048
    005-clean-route        sign-off    +46.9      0           +9.5       0         0       0         7,252
    006-release            sign-off    +46.9      0           +9.5       0         0       0         7,252
+   007-hold-buffers       sign-off    +59.7      0           +9.1       0         0       n/a       6,910
+   008-power-recovery     sign-off    +35.4      0           +13.7      0         0       n/a       6,868
+   009-release-1.1        sign-off    +34.0      0           +13.1      0         0       0         6,872
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
