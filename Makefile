@@ -164,6 +164,7 @@ signoff: finish views limits | build
 	$(MAKE) --no-print-directory check reset-x
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(PNR_DIR)/views/ncm.v SCAN_DIR=build/scan_shift_final
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(PNR_DIR)/5_finish.def SPARE_REACH_FLAGS=--all-free
 	$(MAKE) --no-print-directory reports
 
 # -----------------------------------------------------------------------------
@@ -225,13 +226,21 @@ VT_MIX_LIMIT := $(shell awk '$$2 == "slvt_share_max" { print $$3 }' flow/setting
 vt-mix: place
 	scripts/vt_mix $(VT_MIX_INPUT) --limit $(VT_MIX_LIMIT)
 
-.PHONY: cell-models vt-mix
+# Every placed cell within reach of a complete spare cluster, spare area
+# within its share of the cell area
+SPARE_REACH_INPUT ?= $(PNR_DIR)/2_place.def
+SPARE_REACH_FLAGS ?=
+
+spare-reach: place
+	scripts/spare_reach.py $(SPARE_REACH_INPUT) --lef $(KIT_LEFS) $(SPARE_REACH_FLAGS)
+
+.PHONY: cell-models vt-mix spare-reach
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix reset-x scan-shift
+CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x scan-shift
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.

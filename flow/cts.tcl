@@ -108,7 +108,7 @@ proc gate_master {count} {
 
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
         lappend gates $inst
     }
 }
@@ -162,7 +162,7 @@ detailed_placement
 # the tree
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

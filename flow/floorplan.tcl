@@ -240,6 +240,207 @@ tapcell \
     -halo_width_y $macro_halo_y
 
 # -----------------------------------------------------------------------------
+# Spare clusters
+# -----------------------------------------------------------------------------
+
+# Occupied stretches of each row: macros with their halo, taps and end caps
+# The tap cell step cut the rows at the macros, so one level holds several
+set rows [dict create]
+foreach row [$block getRows] {
+    dict lappend rows [[$row getBBox] yMin] $row
+}
+set row_levels [lsort -integer [dict keys $rows]]
+set first_row  [lindex [dict get $rows [lindex $row_levels 0]] 0]
+set row_height [[$first_row getBBox] dy]
+set site_width [[$first_row getSite] getWidth]
+set halo_x [ord::microns_to_dbu $macro_halo_x]
+set halo_y [ord::microns_to_dbu $macro_halo_y]
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set grow_x [expr {[[$inst getMaster] isBlock] ? $halo_x : 0}]
+    set grow_y [expr {[[$inst getMaster] isBlock] ? $halo_y : 0}]
+    foreach row_y $row_levels {
+        if {$row_y + $row_height > [$box yMin] - $grow_y && $row_y < [$box yMax] + $grow_y} {
+            dict lappend occupied $row_y [list [expr {[$box xMin] - $grow_x}] [expr {[$box xMax] + $grow_x}]]
+        }
+    }
+}
+
+# First free site at or after x in a row, for a cell of the given width,
+# before the limit; -1 if none
+proc free_site {row x width limit} {
+    global occupied site_width
+    set row_box [$row getBBox]
+    set row_y   [$row_box yMin]
+    set origin  [$row_box xMin]
+    set x [expr {$origin + int(ceil(double($x - $origin) / $site_width)) * $site_width}]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        if {$x < $origin || $x + $width > [$row_box xMax] || $x + $width > $limit} {
+            return -1
+        }
+        foreach span [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}] {
+            lassign $span low high
+            if {$x < $high && $low < $x + $width} {
+                set x [expr {$origin + int(ceil(double($high - $origin) / $site_width)) * $site_width}]
+                set moved 1
+            }
+        }
+    }
+    return $x
+}
+
+# A cluster fills rows of spare_row_width from the row at its centre, then
+# the rows above and below in turn. Its cells are fixed, their inputs tied
+# to the cluster's TIELO and their outputs left open.
+proc place_cluster {cluster x y} {
+    global block rows row_levels row_height spare_cells spare_row_width spare_prefix occupied
+    set centre_x [ord::microns_to_dbu $x]
+    set centre_y [ord::microns_to_dbu $y]
+    set half     [ord::microns_to_dbu [expr {$spare_row_width / 2.0}]]
+    set pending {}
+    foreach {kind master count} $spare_cells {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            lappend pending [list ${spare_prefix}${cluster}_${kind}_$copy $master]
+        }
+    }
+
+    set nearest 0
+    foreach row_y $row_levels {
+        if {$row_y + $row_height <= $centre_y} {
+            incr nearest
+        }
+    }
+    set order {}
+    for {set step 0} {$step < 12} {incr step} {
+        lappend order [expr {$nearest + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+    }
+
+    set placed {}
+    foreach index $order {
+        if {$index < 0 || $index >= [llength $row_levels] || [llength $pending] == 0} {
+            continue
+        }
+        set row_y [lindex $row_levels $index]
+        foreach row [dict get $rows $row_y] {
+            set x [expr {$centre_x - $half}]
+            while {[llength $pending] > 0} {
+                lassign [lindex $pending 0] name master_name
+                set master [[ord::get_db] findMaster $master_name]
+                set x [free_site $row $x [$master getWidth] [expr {$centre_x + $half}]]
+                if {$x < 0} {
+                    break
+                }
+                set inst [odb::dbInst_create $block $master $name]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x $row_y
+                $inst setPlacementStatus FIRM
+                dict lappend occupied $row_y [list $x [expr {$x + [$master getWidth]}]]
+                lappend placed $inst
+                set x [expr {$x + [$master getWidth]}]
+                set pending [lrange $pending 1 end]
+            }
+        }
+    }
+    if {[llength $pending] > 0} {
+        foreach inst $placed {
+            set box [$inst getBBox]
+            set spans [dict get $occupied [$box yMin]]
+            dict set occupied [$box yMin] [lsearch -all -inline -not -exact $spans [list [$box xMin] [$box xMax]]]
+            odb::dbInst_destroy $inst
+        }
+        return 0
+    }
+
+    set low [odb::dbNet_create $block ${spare_prefix}${cluster}_low]
+    foreach inst $placed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} {
+                $iterm connect $low
+            }
+        }
+        if {[string match *_tielo_* [$inst getName]]} {
+            [$inst findITerm L] connect $low
+        }
+    }
+    $low setDoNotTouch 1
+    return 1
+}
+
+# Sites: a staggered lattice over the region west of the macro row and over
+# the strip north of it, each lattice fitted to its own region so that its
+# edges are reached too, a column in each macro pin channel and in the strip
+# east of the macro row, and one at the inner notch corner, where capture
+# meets the stream pins
+set core [$block getCoreArea]
+set core_x     [ord::dbu_to_microns [$core xMin]]
+set core_y     [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top   [ord::dbu_to_microns [$core yMax]]
+
+set macro_edges {}
+foreach name $macro_order {
+    set box [[$block findInst $name] getBBox]
+    lappend macro_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+set macro_box    [[$block findInst [lindex $macro_order 0]] getBBox]
+set macro_bottom [ord::dbu_to_microns [$macro_box yMin]]
+set macro_top    [ord::dbu_to_microns [$macro_box yMax]]
+
+set regions [list \
+    [list $core_x [expr {[lindex $macro_edges 0] - $macro_halo_x}] $core_y [expr {$notch_y - $margin}]] \
+    [list [expr {$notch_x + $margin}] $core_right [expr {$macro_top + $macro_halo_y}] $core_top]]
+set sites {}
+foreach region $regions {
+    lassign $region left right bottom top
+    for {set line 0} {$bottom + ($line + 0.5) * $spare_pitch_y < $top} {incr line} {
+        set y [expr {$bottom + ($line + 0.5) * $spare_pitch_y}]
+        for {set x [expr {$left + ($line % 2 ? 0.75 : 0.25) * $spare_pitch_x}]} {$x < $right} \
+            {set x [expr {$x + $spare_pitch_x}]} {
+            lappend sites $x $y
+        }
+    }
+}
+
+lappend macro_edges $core_right
+set previous_right [lindex $macro_edges 1]
+foreach {left right} [lrange $macro_edges 2 end] {
+    set gap [expr {$left - $previous_right - 2 * $macro_halo_x}]
+    if {$gap >= $spare_row_width} {
+        foreach offset $spare_channel_rows {
+            lappend sites [expr {($previous_right + $left) / 2.0}] [expr {$macro_bottom + $offset}]
+        }
+    }
+    set previous_right $right
+}
+
+lappend sites [expr {$notch_x + $margin - $spare_row_width / 2.0 - 0.5}] [expr {$notch_y - $margin - 1.5}]
+
+set clusters 0
+foreach {x y} $sites {
+    if {[place_cluster [format c%02d $clusters] $x $y]} {
+        puts [format "spare cluster c%02d at %7.2f %7.2f" $clusters $x $y]
+        incr clusters
+    }
+}
+puts "spare clusters: $clusters of [expr {[llength $sites] / 2}] sites"
+
+# Spare gates are kept out of every repair. Flip-flops and clock gates stay
+# free, since the tree builder stops on a dont-touch register.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] &&
+        ![string match {SDF*} [[$inst getMaster] getName]] && ![string match {ICG*} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 

@@ -69,7 +69,7 @@ proc clock_port {net} {
 set flops_core   {}
 set flops_fabric {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]

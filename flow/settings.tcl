@@ -81,6 +81,28 @@ set pdn_top_width       1.600
 set pdn_top_pitch       10.800
 set pdn_sram_m5_pitch   4.320
 
+# Spare clusters, each with every kind below, in RVT for leakage. Rows of a
+# cluster are 3 um wide, so that one fits a macro pin channel.
+set spare_prefix        spare_
+set spare_cells {
+    inv    INVx2_ASAP7_75t_R    2
+    buf    BUFx4_ASAP7_75t_R    1
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    aoi21  AOI21x1_ASAP7_75t_R  1
+    oai22  OAI22x1_ASAP7_75t_R  1
+    xor2   XOR2x1_ASAP7_75t_R   1
+    sdff   SDFHx1_ASAP7_75t_R   2
+    icg    ICGx2_ASAP7_75t_R    1
+    tiehi  TIEHIx1_ASAP7_75t_R  1
+    tielo  TIELOx1_ASAP7_75t_R  1
+}
+set spare_row_width     3.0
+set spare_pitch_x       32.0
+set spare_pitch_y       16.0
+set spare_channel_rows  {14.0 42.0 70.0}
+set spare_reach_max     30.0
+
 # Routing layers, M1 for cell pins only
 set signal_layer_bottom M2
 set signal_layer_top    M7

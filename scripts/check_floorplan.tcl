@@ -418,11 +418,15 @@ proc clock_port {net} {
     return ""
 }
 
+# Spare flip-flops stay off the chains until a change takes them
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[regexp {^DFFH|^DFFL} $master]} {
         incr plain_flops
@@ -430,6 +434,7 @@ foreach inst [$block getInsts] {
     }
 }
 expect {$plain_flops == 0} "$plain_flops flip-flops outside the synchronizers are not scan flip-flops"
+puts "spare flip-flops off the chains: $spare_flops"
 
 set chains [expr {$scan_chains_core + $scan_chains_fabric}]
 set on_chains 0

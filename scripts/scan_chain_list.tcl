@@ -108,10 +108,19 @@ proc write_scan_chains {block chain_clocks path header} {
         incr chain
     }
 
-    # Every scan flip-flop on a chain
+    # Every scan flip-flop on a chain, but for spares whose inputs are tied
+    # to their cluster's tie net
+    global spare_prefix
     set missing {}
+    set tied 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+        set scan_in [$inst findITerm SI]
+        if {$scan_in eq "NULL" || [dict exists $on_chain [$inst getName]]} {
+            continue
+        }
+        if {[$scan_in getNet] ne "NULL" && [string match ${spare_prefix}*_low [[$scan_in getNet] getName]]} {
+            incr tied
+        } else {
             lappend missing [$inst getName]
         }
     }
@@ -128,7 +137,8 @@ proc write_scan_chains {block chain_clocks path header} {
     puts $handle "# against the bit applied at scan_in (+ equal, - inverted), buffers and"
     puts $handle "# inverters on the chain included. Flip-flops are listed in shift order,"
     puts $handle "# from scan_in to scan_out, as position, polarity and instance name (as"
-    puts $handle "# in the SDC, without the escape of the Verilog netlist)."
+    puts $handle "# in the SDC, without the escape of the Verilog netlist). $tied spare"
+    puts $handle "# flip-flops, with their inputs tied, are on no chain."
     foreach item $chains {
         lassign $item chain clock parity flops
         puts $handle ""
