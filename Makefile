@@ -190,6 +190,27 @@ reports: finish
 	scripts/clock_gating_report.py $(PNR_DIR)/5_finish.v $(SIGNOFF_ACTIVITY) $(SIGNOFF_POWER) > $(REPORT_DIR)/clock_gating.rpt
 	cat $(REPORT_DIR)/clock_gating.rpt
 
+# The flow's timer beside sign-off's on the routed block as it stands: the
+# worst setup paths at SS and hold paths at FF, and every path that
+# sign-off's reports hold. Without those reports there is nothing to compare.
+SIGNOFF_TIMING     = build/signoff/full/timing/func
+CORRELATION_INPUTS = $(SIGNOFF_TIMING)/SS/setup.rpt $(SIGNOFF_TIMING)/FF/hold.rpt
+
+timer-correlation:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/timer_correlation.rpt
+	@for input in $(CORRELATION_INPUTS) $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef; do \
+	    test -s $$input || { echo "timer-correlation: $$input is missing" >&2; exit 1; }; \
+	done
+	scripts/timer_correlation.py endpoints $(CORRELATION_INPUTS) > $(REPORT_DIR)/timer_correlation_endpoints.txt
+	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef \
+	    ENDPOINTS=$(REPORT_DIR)/timer_correlation_endpoints.txt FLOW_TABLE=$(REPORT_DIR)/timer_correlation_flow.tsv \
+	    $(PNR_CMD) scripts/timer_correlation.tcl > $(REPORT_DIR)/timer_correlation.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/timer_correlation.log; exit 1; }
+	scripts/timer_correlation.py join $(REPORT_DIR)/timer_correlation_flow.tsv $(CORRELATION_INPUTS) \
+	    > $(REPORT_DIR)/timer_correlation.rpt.part && mv $(REPORT_DIR)/timer_correlation.rpt.part $(REPORT_DIR)/timer_correlation.rpt
+	grep '^worst' $(REPORT_DIR)/timer_correlation.rpt
+
 image: place
 	@rm -f $(PNR_DIR)/2_place.png
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/2_place.def IMAGE=$(CURDIR)/$(PNR_DIR)/2_place.png \
@@ -255,4 +276,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route eco finish views views-update limits early check signoff-sources signoff reports image image-final ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits early check signoff-sources signoff reports timer-correlation image image-final ci clean
