@@ -35,6 +35,21 @@ proc define_scenes {} {
 }
 
 # -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+
+# The port delays take their reference pin's clock arrival when the
+# constraints are read, so both modes are read again once the wires are
+# extracted. Read before the parasitics, the hold slack of the stream inputs
+# at FF came out 2.9 ps below sign-off's.
+proc read_parasitics {spef} {
+    global sdc_func sdc_shift
+    read_spef $spef
+    read_sdc -mode func $sdc_func
+    read_sdc -mode shift $sdc_shift
+}
+
+# -----------------------------------------------------------------------------
 # Slack summaries
 # -----------------------------------------------------------------------------
 

@@ -33,7 +33,7 @@ set eco_hold_floor_ps   8.0
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/4_eco_before.spef
-read_spef $build_dir/4_eco_before.spef
+read_parasitics $build_dir/4_eco_before.spef
 report_slacks $scenes
 
 # -----------------------------------------------------------------------------
@@ -165,7 +165,7 @@ write_def $build_dir/4_eco.def
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/4_eco.spef
-read_spef $build_dir/4_eco.spef
+read_parasitics $build_dir/4_eco.spef
 report_slacks $scenes
 
 set failures {}

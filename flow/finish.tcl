@@ -62,7 +62,7 @@ puts [format "cells: %d, %.1f um2 without fill and decap, %.1f um2 of fill and d
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_finish.spef
-read_spef $build_dir/5_finish.spef
+read_parasitics $build_dir/5_finish.spef
 
 set timing_report $build_dir/5_finish_timing.rpt
 file delete -force $timing_report
