@@ -473,6 +473,15 @@ the pair operands (a pair at most every second cycle). Every consumer of
 these registers reads them only with the same valid bit, so their contents
 between valid beats are never used.
 
+The cell table and the ``SERV_PCI`` registers load only from AHB writes,
+yet took every clock edge: with the other control registers of the
+register unit they were the 647 registers that release 1.1 left on the
+clock tree alone, 0.88 mW at TT. Each ``CELL_CFG``, ``CELL_STEP`` and
+``SERV_PCI`` word therefore has a clock gate of its own, enabled by the
+word's write strobe, which the synchronized request and the held bridge
+address form (Section 7.3). The 16 restart write bits share one gate, which
+any cell-table write opens.
+
 .. table:: Budget of the path from rpt_tready to the clock-gate enables
 
    ==================================================  ======

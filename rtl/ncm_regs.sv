@@ -202,43 +202,100 @@ module ncm_regs (
   // Serving cells and cell table
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      serv_pci     <= '0;
-      cell_enable  <= '0;
-      cell_carrier <= '0;
-      cell_kf      <= '0;
-      cell_pci     <= '0;
-      cell_step    <= '0;
-    end else begin
-      if (write_serv) begin
-        serv_pci[bridge_addr[1:0]] <= bridge_wdata[8:0];
+  // These registers load from AHB writes alone, so each word has a clock
+  // gate of its own that the word's write strobe opens. A reset opens every
+  // gate, as it does stage_en, so that the registers see it.
+  for (genvar c = 0; c < 4; c++) begin : g_serv
+    logic serv_load;
+    logic serv_clk;
+
+    assign serv_load = write_serv & (bridge_addr[1:0] == 2'(c));
+
+    ncm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (serv_load | ~rst_sync_n),
+      .test_enable (scan_en),
+      .gated_clk   (serv_clk)
+    );
+
+    always_ff @(posedge serv_clk) begin
+      if (!rst_sync_n) begin
+        serv_pci[c] <= '0;
+      end else begin
+        serv_pci[c] <= bridge_wdata[8:0];
       end
-      if (write_cell && !bridge_addr[0]) begin
-        cell_enable[entry]  <= bridge_wdata[0];
-        cell_carrier[entry] <= bridge_wdata[2:1];
-        cell_kf[entry]      <= bridge_wdata[6:4];
-        cell_pci[entry]     <= bridge_wdata[24:16];
+    end
+  end
+
+  for (genvar e = 0; e < 16; e++) begin : g_cell
+    logic cfg_load;
+    logic step_load;
+    logic cfg_clk;
+    logic step_clk;
+
+    assign cfg_load  = write_cell & (entry == 4'(e)) & ~bridge_addr[0];
+    assign step_load = write_cell & (entry == 4'(e)) & bridge_addr[0];
+
+    ncm_clock_gate u_cfg_gate (
+      .clk         (clk),
+      .enable      (cfg_load | ~rst_sync_n),
+      .test_enable (scan_en),
+      .gated_clk   (cfg_clk)
+    );
+
+    ncm_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (step_load | ~rst_sync_n),
+      .test_enable (scan_en),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
+      if (!rst_sync_n) begin
+        cell_enable[e]  <= 1'b0;
+        cell_carrier[e] <= '0;
+        cell_kf[e]      <= '0;
+        cell_pci[e]     <= '0;
+      end else begin
+        cell_enable[e]  <= bridge_wdata[0];
+        cell_carrier[e] <= bridge_wdata[2:1];
+        cell_kf[e]      <= bridge_wdata[6:4];
+        cell_pci[e]     <= bridge_wdata[24:16];
       end
-      if (write_cell && bridge_addr[0]) begin
-        cell_step[entry] <= bridge_wdata[15:0];
+    end
+
+    always_ff @(posedge step_clk) begin
+      if (!rst_sync_n) begin
+        cell_step[e] <= '0;
+      end else begin
+        cell_step[e] <= bridge_wdata[15:0];
       end
     end
   end
 
   // Restart flags
-  // As with the status flags, a flag is the difference of a write bit on the
-  // free clock and a preload bit on the tick clock. A write in the preload
-  // cycle holds the preload bit, which keeps the flag for the next pass.
+  // As with the status flags, a flag is the difference of a write bit and a
+  // preload bit on the tick clock. A write in the preload cycle holds the
+  // preload bit, which keeps the flag for the next pass. The write bits share
+  // one clock gate, which any cell-table write opens, and the entry selects
+  // the bit on the data pins.
   logic [15:0] restart_written;
   logic [15:0] restart_taken;
+  logic        written_clk;
 
-  always_ff @(posedge clk) begin
+  ncm_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (write_cell | ~rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
     if (!rst_sync_n) begin
       restart_written <= '1;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (write_cell && entry == 4'(e)) begin
+        if (entry == 4'(e)) begin
           restart_written[e] <= ~restart_taken[e];
         end
       end
