@@ -127,9 +127,10 @@ if {[llength $messages]} {
 puts "read_sdc: no warning"
 
 # An input that the netlist leaves unread can be listed as an unconstrained
-# endpoint, although no path ends there, and an input bounded by
-# set_max_delay alone (an asynchronous reset) as one without input delay.
-# Both are accepted here, every other finding fails.
+# endpoint, although no path ends there, an input bounded by set_max_delay
+# alone (an asynchronous reset) as one without input delay, and a spare
+# flip-flop whose clock pin is tied to its cluster's TIELO as an unclocked
+# register. These are accepted here, every other finding fails.
 set unread {}
 foreach port [get_ports -quiet *] {
     if {[get_property $port direction] eq "input"} {
@@ -160,6 +161,10 @@ foreach line [split $setup_log "\n"] {
         } elseif {[string match "input port* missing set_input_delay" $listed] && [dict exists $bounded $name]} {
             puts "  $name (bounded by set_max_delay)"
             dict incr accepted $listed
+        } elseif {[string match "unclocked register*" $listed] &&
+                  [string match ${spare_prefix}*_low [get_full_name [get_nets -quiet -of_objects [get_pins -quiet $name]]]]} {
+            puts "  $name (tied to a spare cluster's TIELO)"
+            dict incr accepted $listed
         } else {
             puts "FAIL:   $name ($listed)"
         }
@@ -176,7 +181,7 @@ if {$findings} {
 }
 set summary [lmap {listed count} $counts {format "%d %s" $count $listed}]
 if {[llength $summary]} {
-    puts "check_setup: [join $summary {, }], all of them unread inputs or resets under set_max_delay"
+    puts "check_setup: [join $summary {, }], all of them unread inputs, resets under set_max_delay or tied spare clocks"
 } else {
     puts "check_setup: no finding"
 }

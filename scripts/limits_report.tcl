@@ -83,13 +83,17 @@ if {[catch {read_spef $spef} message]} {
     fail "read_spef $spef: $message"
 }
 
-# Drivers with no load, such as unused adder carry outputs and unconnected
-# inputs, have no wire in the extraction. A share above 1% of the nets means
-# the parasitics belong to another layout.
-tee -quiet -variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# Drivers with no load, such as unused adder carry outputs, unconnected
+# inputs and the open outputs of spare cells, have no wire in the
+# extraction. Spares aside, a share above 1% of the nets means the
+# parasitics belong to another layout.
+tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
     fail "no driver count in the parasitic annotation report"
 }
+set spare_outputs [regexp -all -line "^\\s*${spare_prefix}\\S+/\\S+\\s*\$" $text]
+set unannotated [expr {$listed - $spare_outputs}]
+puts "unannotated drivers: $listed, $spare_outputs of them open spare outputs"
 set net_count [llength [get_nets *]]
 if {$unannotated > 0.01 * $net_count} {
     fail "$unannotated of $net_count nets have no parasitics from $spef"
