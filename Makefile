@@ -15,7 +15,8 @@ BUILD_CACHE   ?= /var/cache/ncm-build
 export THREADS SYNTH_THREADS
 
 PNR_DIR   = build/pnr
-LAYOUT_ENV = BUILD_DIR=$(PNR_DIR) NETLIST=build/synth/ncm.v SDC_FUNC=constraints/func.sdc
+layout_env = BUILD_DIR=$(1) NETLIST=build/synth/ncm.v SDC_FUNC=constraints/func.sdc
+LAYOUT_ENV = $(call layout_env,$(PNR_DIR))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -77,20 +78,26 @@ cts_run    = $(LAYOUT_ENV) $(PNR_CMD) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 |
 route_run  = $(LAYOUT_ENV) $(PNR_CMD) flow/route.tcl > $(PNR_DIR)/4_route.log 2>&1 || { tail -20 $(PNR_DIR)/4_route.log; exit 1; }
 eco_run    = $(LAYOUT_ENV) $(PNR_CMD) flow/eco.tcl > $(PNR_DIR)/4_eco.log 2>&1 || { tail -20 $(PNR_DIR)/4_eco.log; exit 1; }
 finish_run = $(LAYOUT_ENV) $(PNR_CMD) flow/finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish.log; exit 1; }; \
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt --output $(PNR_DIR)/klayout.lyt \
-	    --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(PNR_DIR)) && \
-	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ncm -rd in_def=$$(realpath $(PNR_DIR))/5_finish.def -rd in_files="$(KIT_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(PNR_DIR)/klayout.lyt -rd out_file=$(PNR_DIR)/5_finish.gds \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/5_finish_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_finish_gds.log; exit 1; }
-views_run  = mkdir -p $(PNR_DIR)/views && for view in abstract SS TT FF; do \
-	    $(LAYOUT_ENV) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(PNR_DIR)/views/$$view.log 2>&1 || { tail -20 $(PNR_DIR)/views/$$view.log; exit 1; }; \
+	$(call gds_merge,$(PNR_DIR))
+
+# $(call gds_merge,DIR) streams DIR/5_finish.def with the kit's cell GDS
+gds_merge = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	    --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(1)) && \
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ncm -rd in_def=$$(realpath $(1))/5_finish.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(1)/klayout.lyt -rd out_file=$(1)/5_finish.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(1)/5_finish_gds.log 2>&1 || { tail -20 $(1)/5_finish_gds.log; exit 1; }
+
+# $(call views_run,DIR) writes the abstract, the timing views and their
+# checks from DIR/5_finish.odb
+views_run  = mkdir -p $(1)/views && for view in abstract SS TT FF; do \
+	    $(call layout_env,$(1)) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(1)/views/$$view.log 2>&1 || { tail -20 $(1)/views/$$view.log; exit 1; }; \
 	done && for mode in func shift; do for corner in SS TT FF; do \
-	    $(LAYOUT_ENV) MODE=$$mode CORNER=$$corner $(PNR_CMD) scripts/check_view_sdc.tcl > $(PNR_DIR)/views/check_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(PNR_DIR)/views/check_$${mode}_$$corner.log; exit 1; }; \
+	    $(call layout_env,$(1)) MODE=$$mode CORNER=$$corner $(PNR_CMD) scripts/check_view_sdc.tcl > $(1)/views/check_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(1)/views/check_$${mode}_$$corner.log; exit 1; }; \
 	done; done && for corner in SS TT FF; do \
-	    $(LAYOUT_ENV) CORNER=$$corner $(PNR_CMD) scripts/compare_views.tcl > $(PNR_DIR)/views/compare_$$corner.log 2>&1 \
-	        || { tail -20 $(PNR_DIR)/views/compare_$$corner.log; exit 1; }; \
-	    tail -1 $(PNR_DIR)/views/compare_$$corner.log; \
+	    $(call layout_env,$(1)) CORNER=$$corner $(PNR_CMD) scripts/compare_views.tcl > $(1)/views/compare_$$corner.log 2>&1 \
+	        || { tail -20 $(1)/views/compare_$$corner.log; exit 1; }; \
+	    tail -1 $(1)/views/compare_$$corner.log; \
 	done
 
 cts: place
@@ -105,8 +112,10 @@ eco: route
 finish: eco
 	$(call restage,finish,$(FINISH_INPUTS),$(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.gds $(PNR_DIR)/5_finish.v,$(finish_run))
 
+VIEW_FILES = ncm.lef ncm.spef ncm.v ncm_scan_chains.txt ncm_func.sdc ncm_shift.sdc $(foreach corner,SS TT FF,ncm_$(corner).lib)
+
 views: finish
-	$(call restage,views,$(VIEWS_INPUTS),$(addprefix $(PNR_DIR)/views/,ncm.lef ncm.spef ncm.v ncm_scan_chains.txt ncm_func.sdc ncm_shift.sdc $(foreach corner,SS TT FF,ncm_$(corner).lib)),$(views_run))
+	$(call restage,views,$(VIEWS_INPUTS),$(addprefix $(PNR_DIR)/views/,$(VIEW_FILES)),$(call views_run,$(PNR_DIR)))
 
 # The text views that integration reads are committed under views/, and
 # sign-off holds them equal to the ones just built
@@ -130,6 +139,39 @@ limits_run = mkdir -p $(PNR_DIR)/limits && for run in $(LIMITS_RUNS); do \
 
 limits: finish
 	$(call restage,limits,$(LIMITS_INPUTS),$(foreach run,$(LIMITS_RUNS),$(PNR_DIR)/limits/$(run).rpt),$(limits_run))
+
+# -----------------------------------------------------------------------------
+# Metal-only change on the spare cells
+# -----------------------------------------------------------------------------
+
+# A change list eco/NAME.changes made on the routed block with spares alone,
+# in build/eco_NAME: database, DEF, netlist, SPEF, GDS and views. The routed
+# DEF that it starts from is copied beside it for sign-off's frozen check.
+ECO_NAME    ?= trial
+ECO_DIR      = build/eco_$(ECO_NAME)
+ECO_CHANGES  = eco/$(ECO_NAME).changes
+METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(ECO_CHANGES) \
+	constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
+ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
+	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
+
+metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && \
+	$(call layout_env,$(ECO_DIR)) START_DB=$(PNR_DIR)/5_finish.odb START_SPEF=$(PNR_DIR)/5_finish.spef CHANGES=$(ECO_CHANGES) \
+	    $(PNR_CMD) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_DIR)/metal_eco.log; exit 1; }; \
+	$(call gds_merge,$(ECO_DIR))
+
+metal-eco: finish
+	$(call restage,metal-eco-$(ECO_NAME),$(METAL_ECO_INPUTS),$(addprefix $(ECO_DIR)/,start.def 5_finish.odb 5_finish.def 5_finish.v 5_finish.spef 5_finish.gds metal_eco.rpt),$(metal_eco_run))
+	cat $(ECO_DIR)/metal_eco.rpt
+
+metal-eco-views: metal-eco
+	$(call restage,metal-eco-views-$(ECO_NAME),$(ECO_VIEWS_INPUTS),$(addprefix $(ECO_DIR)/views/,$(VIEW_FILES)),$(call views_run,$(ECO_DIR)))
+
+# The trial of function-preserving changes and its own sign-off
+eco-trial: | build
+	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=trial
+	signoff run signoff/ncm_eco_trial.toml --out build/signoff/eco_trial -j $(THREADS)
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=build/eco_trial/5_finish.def
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -226,6 +268,14 @@ image-final: finish
 	    || { tail -20 $(PNR_DIR)/5_finish_image.log; exit 1; }
 	convert $(PNR_DIR)/5_finish.png -resize 800x -colors 64 doc/layout.png
 
+# The spare clusters, highlighted over the routed block's cells
+image-spares: finish
+	@rm -f $(PNR_DIR)/5_finish_spares.png
+	QT_QPA_PLATFORM=offscreen SPARES=spare_ DEF=$(PNR_DIR)/5_finish.def IMAGE=$(CURDIR)/$(PNR_DIR)/5_finish_spares.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/5_finish_spares_image.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/5_finish_spares_image.log; exit 1; }
+	convert $(PNR_DIR)/5_finish_spares.png -resize 800x -colors 64 doc/spares.png
+
 # -----------------------------------------------------------------------------
 # Project checks outside sign-off
 # -----------------------------------------------------------------------------
@@ -274,6 +324,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/scan_shift_final build/cases
+	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route eco finish views views-update limits early check signoff-sources signoff reports timer-correlation image image-final ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean

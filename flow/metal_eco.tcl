@@ -1,0 +1,411 @@
+# =============================================================================
+# metal_eco.tcl : metal-only change on the spare cells of a routed block
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set start_db   $::env(START_DB)
+set start_spef $::env(START_SPEF)
+set changes    $::env(CHANGES)
+file mkdir $build_dir
+
+# -----------------------------------------------------------------------------
+# Corners, modes and the routed database the change starts from
+# -----------------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $start_db
+
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+set scenes [define_scenes]
+
+source $platform_dir/setRC.tcl
+read_parasitics $start_spef
+
+set block [ord::get_db_block]
+set eco_wns_floor_ps  25.0
+set eco_hold_floor_ps 8.0
+
+# -----------------------------------------------------------------------------
+# Recipes
+# -----------------------------------------------------------------------------
+
+# The spare kinds that rebuild each function. A two-cell recipe drives its
+# first cell's output into the second's input A on a new net.
+set recipes {
+    {^INV}    {inv}
+    {^BUF}    {buf}
+    {^HB}     {buf}
+    {^NAND2}  {nand2}
+    {^NOR2}   {nor2}
+    {^AND2}   {nand2 inv}
+    {^OR2}    {nor2 inv}
+    {^AOI21}  {aoi21}
+    {^OAI22}  {oai22}
+    {^XOR2}   {xor2}
+    {^XNOR2}  {xor2 inv}
+    {^SDFH}   {sdff}
+    {^ICG}    {icg}
+}
+
+proc recipe_of {master} {
+    global recipes
+    foreach {pattern kinds} $recipes {
+        if {[regexp $pattern $master]} {
+            return $kinds
+        }
+    }
+    error "no spare recipe rebuilds a $master"
+}
+
+# -----------------------------------------------------------------------------
+# Spares, clusters and distances
+# -----------------------------------------------------------------------------
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+    lassign [centre $first] x1 y1
+    lassign [centre $second] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# A spare is free while every input sits on its cluster's tie net and no
+# output drives a net
+set free_spares [dict create]
+set tie_nets    [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(c\\d+)_(\[a-z0-9\]+)_\\d+\$" [$inst getName] -> cluster kind]} {
+        continue
+    }
+    if {$kind eq "tielo"} {
+        dict set tie_nets $cluster [[$inst findITerm L] getNet]
+    }
+    set free 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set free 0
+        } elseif {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${spare_prefix}${cluster}_low")} {
+            set free 0
+        }
+    }
+    if {$free && $kind ni {tielo tiehi}} {
+        dict lappend free_spares $kind $inst
+    }
+}
+
+proc take_spare {kind near} {
+    global free_spares
+    set best ""
+    foreach inst [expr {[dict exists $free_spares $kind] ? [dict get $free_spares $kind] : {}}] {
+        if {$best eq "" || [distance $inst $near] < [distance $best $near]} {
+            set best $inst
+        }
+    }
+    if {$best eq ""} {
+        error "no free spare $kind is left"
+    }
+    dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
+    return $best
+}
+
+proc cluster_of {inst} {
+    global spare_prefix
+    regexp "^${spare_prefix}(c\\d+)_" [$inst getName] -> cluster
+    return $cluster
+}
+
+# -----------------------------------------------------------------------------
+# Slack through a change
+# -----------------------------------------------------------------------------
+
+# Worst setup slack at the slow corner and hold slack at the fast corner of
+# the paths through the data nets of a change and, for a clock gate, of the
+# paths into and out of the registers it clocks
+proc change_slacks {data_nets gated_net} {
+    set through {}
+    foreach name $data_nets {
+        lappend through [get_nets $name]
+    }
+    set setup 1e30
+    set hold  1e30
+    foreach net $through {
+        foreach {scene side} {func_slow max func_fast min} {
+            foreach path [find_timing_paths -scenes $scene -path_delay $side -through $net -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$side eq "max"} {
+                    set setup [expr {min($setup, $slack)}]
+                } else {
+                    set hold [expr {min($hold, $slack)}]
+                }
+            }
+        }
+    }
+    if {$gated_net ne ""} {
+        set registers [get_cells -of_objects [get_pins -of_objects [get_nets $gated_net] -filter "direction == input"]]
+        foreach {scene side} {func_slow max func_fast min} {
+            foreach selection [list [list -to $registers] [list -from $registers]] {
+                foreach path [find_timing_paths -scenes $scene -path_delay $side {*}$selection -group_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$side eq "max"} {
+                        set setup [expr {min($setup, $slack)}]
+                    } else {
+                        set hold [expr {min($hold, $slack)}]
+                    }
+                }
+            }
+        }
+    }
+    return [list $setup $hold]
+}
+
+proc wire_length {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+}
+
+# -----------------------------------------------------------------------------
+# Change list
+# -----------------------------------------------------------------------------
+
+# One line a change: the instance whose function the spares take over
+set handle [open $changes]
+set plan {}
+foreach line [split [read $handle] "\n"] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^rebuild\s+(\S+)$} $line -> name]} {
+        error "cannot read the change '$line'"
+    }
+    set old [$block findInst $name]
+    if {$old eq "NULL"} {
+        error "no instance $name in the start database"
+    }
+    set master [[$old getMaster] getName]
+    set spares {}
+    foreach kind [recipe_of $master] {
+        lappend spares [take_spare $kind $old]
+    }
+
+    set data_nets {}
+    set gated_net ""
+    foreach iterm [$old getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] ne "CLOCK"} {
+            lappend data_nets [$net getName]
+        } elseif {[$iterm isOutputSignal]} {
+            set gated_net [$net getName]
+        }
+    }
+    lappend plan [dict create old $old master $master spares $spares \
+        data_nets $data_nets gated_net $gated_net before [change_slacks $data_nets $gated_net]]
+}
+close $handle
+puts "metal ECO: [llength $plan] changes from $changes"
+
+# -----------------------------------------------------------------------------
+# Reconnection
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Dont-touch flags are lifted for the edit and set back after it
+set locked [dict create]
+proc unlock {object} {
+    global locked
+    if {![dict exists $locked $object]} {
+        dict set locked $object [$object isDoNotTouch]
+        $object setDoNotTouch 0
+    }
+}
+
+set touched [dict create]
+set links   [dict create]
+set index 0
+foreach change $plan {
+    set old    [dict get $change old]
+    set spares [dict get $change spares]
+    set tie    [dict get $tie_nets [cluster_of [lindex $spares 0]]]
+    unlock $old
+    unlock $tie
+    dict set touched [$tie getName] $tie
+
+    # Spares leave their tie nets
+    foreach spare $spares {
+        unlock $spare
+        set low [dict get $tie_nets [cluster_of $spare]]
+        unlock $low
+        dict set touched [$low getName] $low
+        foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $low} {
+                $iterm disconnect
+            }
+        }
+    }
+
+    # Pins of the replaced cell move to the spares by name. In a two-cell
+    # recipe the output goes to the second cell, and a new net joins the two.
+    set first [lindex $spares 0]
+    set last  [lindex $spares end]
+    set link  ""
+    if {[llength $spares] == 2} {
+        set link [odb::dbNet_create $block "eco_[dict get $change master]_$index"]
+        foreach iterm [$first getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $link
+            }
+        }
+        [$last findITerm A] connect $link
+        dict set touched [$link getName] $link
+        dict set links $index [$link getName]
+    }
+    foreach iterm [$old getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set target [expr {[$iterm isOutputSignal] ? $last : $first}]
+        if {[$target findITerm $pin] eq "NULL"} {
+            error "[[$target getMaster] getName] has no pin $pin of [dict get $change master]"
+        }
+        unlock $net
+        dict set touched [$net getName] $net
+        $iterm disconnect
+        [$target findITerm $pin] connect $net
+    }
+
+    # The replaced cell stays in place as a tied-off cell with open outputs
+    foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+            $iterm connect $tie
+        }
+    }
+    incr index
+}
+
+# Lengths before the touched wires go
+set length_before [dict create]
+dict for {name net} $touched {
+    dict set length_before $name [wire_length $net]
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "metal ECO: [dict size $touched] nets to route"
+
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# -----------------------------------------------------------------------------
+
+source flow/route_violations.tcl
+file delete -force $build_dir/metal_eco_drc.rpt
+tee -variable route_log [list detailed_route \
+    -bottom_routing_layer $signal_layer_bottom \
+    -top_routing_layer $signal_layer_top \
+    -output_drc $build_dir/metal_eco_drc.rpt \
+    -verbose 1]
+set drc_count [route_violations $build_dir/metal_eco_drc.rpt $route_log]
+puts "detailed route: $drc_count violations"
+if {$drc_count > 0} {
+    write_db $build_dir/metal_eco_failed.odb
+    puts "METAL ECO STOPPED: detailed routing leaves $drc_count violations"
+    exit 1
+}
+
+dict for {object flag} $locked {
+    $object setDoNotTouch $flag
+}
+
+# -----------------------------------------------------------------------------
+# Database, DEF and netlist
+# -----------------------------------------------------------------------------
+
+write_db  $build_dir/5_finish.odb
+write_def $build_dir/5_finish.def
+write_verilog $build_dir/5_finish.v
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Timing on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_finish.spef
+read_parasitics $build_dir/5_finish.spef
+report_slacks $scenes
+
+set report [open $build_dir/metal_eco.rpt w]
+puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
+    # cell master spares distance wire setup0 setup1 hold0 hold1]
+puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
+    "" "" "" "" um um ps ps ps ps]
+set index 0
+foreach change $plan {
+    set spares [dict get $change spares]
+    set far 0
+    foreach spare $spares {
+        set far [expr {max($far, [distance [dict get $change old] $spare])}]
+    }
+    set nets [dict get $change data_nets]
+    if {[dict get $change gated_net] ne ""} {
+        lappend nets [dict get $change gated_net]
+    }
+    if {[dict exists $links $index]} {
+        lappend nets [dict get $links $index]
+        dict set length_before [dict get $links $index] 0
+    }
+    set added 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        set added [expr {$added + [wire_length $net] - [dict get $length_before $name]}]
+    }
+    lassign [dict get $change before] setup_before hold_before
+    lassign [change_slacks [dict get $change data_nets] [dict get $change gated_net]] setup_after hold_after
+    puts $report [format "%-4d %-44s %-20s %-34s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+        $index [[dict get $change old] getName] [dict get $change master] \
+        [join [lmap spare $spares {$spare getName}] +] \
+        [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] \
+        $setup_before $setup_after $hold_before $hold_after]
+    incr index
+}
+close $report
+
+set failures {}
+lassign [slack_summary func_slow max] setup_wns
+if {$setup_wns < $eco_wns_floor_ps} {
+    lappend failures [format "setup WNS %.1f ps at the slow corner is below %.1f ps" $setup_wns $eco_wns_floor_ps]
+}
+foreach scene {func_fast shift_fast} {
+    lassign [slack_summary $scene min] hold_wns
+    if {$hold_wns < $eco_hold_floor_ps} {
+        lappend failures [format "hold WNS %.1f ps in %s is below %.1f ps" $hold_wns $scene $eco_hold_floor_ps]
+    }
+}
+foreach failure $failures {
+    puts "METAL ECO FAILED: $failure"
+}
+if {[llength $failures] > 0} {
+    exit 1
+}
+puts "metal ECO: all stage checks passed"

@@ -1,0 +1,29 @@
+# =============================================================================
+# ncm_eco_trial.toml : sign-off of the metal-only change trial
+# =============================================================================
+
+include = "signoff/ncm_design.toml"
+
+[files]
+synth = "build/synth/ncm.v"
+def = "build/eco_trial/5_finish.def"
+gds = "build/eco_trial/5_finish.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+
+# The change uses spare cells only: every cell keeps its master and place,
+# fill included, and the footprint stays as released
+[frozen]
+start = "build/eco_trial/start.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "a metal-only change rewires placed spare cells and reroutes the changed nets"
+
+# -----------------------------------------------------------------------------
+# Footprint
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ncm.lef"
+built = "build/eco_trial/views/ncm.lef"
