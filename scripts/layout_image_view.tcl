@@ -7,6 +7,15 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare clusters in the highlight colour, over the cells without wires
+if {[info exists ::env(SPARES)]} {
+    foreach control {"Nets/Signal" "Nets/Clock" "Nets/Reset"} {
+        gui::set_display_controls $control visible false
+    }
+    select -type Inst -name $::env(SPARES)* -highlight 0
+    gui::clear_selections
+}
+
 # The view leaves out cells of under a few pixels, and at 1,200 pixels
 # across the block its cells still show
 save_image -width 1200 $::env(IMAGE)
