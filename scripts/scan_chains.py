@@ -8,7 +8,8 @@ import re
 import sys
 
 REPORT = re.compile(r"^scan chain (\d+):\s+(\d+) flip-flops")
-SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+\S")
+SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+TIED_SCAN_IN = re.compile(r"\.SI\(spare_\w+_low\)")
 
 
 def main():
@@ -27,9 +28,13 @@ def main():
                 if match:
                     lengths[int(match.group(1))] = int(match.group(2))
         with open(args.netlist) as netlist:
-            flops = sum(1 for line in netlist if SCAN_FLOP.match(line))
+            instances = SCAN_FLOP.findall(netlist.read())
     except OSError as error:
         sys.exit(f"scan_chains: FAIL: {error}")
+
+    # Spare flip-flops, with SI on their cluster's tie net, are on no chain
+    tied = sum(1 for name, pins in instances if TIED_SCAN_IN.search(pins))
+    flops = len(instances) - tied
 
     if sorted(lengths) != list(range(args.chains)):
         sys.exit(f"scan_chains: FAIL: {args.log} reports chains {sorted(lengths)}, not 0 to {args.chains - 1}")
@@ -39,7 +44,7 @@ def main():
 
     with open(args.output, "w") as out:
         out.write(" ".join(f"+length{chain}={lengths[chain]}" for chain in sorted(lengths)) + "\n")
-    print(f"scan_chains: {args.chains} chains, {flops} flip-flops")
+    print(f"scan_chains: {args.chains} chains, {flops} flip-flops, {tied} tied spares off the chains")
 
 
 if __name__ == "__main__":
