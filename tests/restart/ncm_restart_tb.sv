@@ -194,8 +194,12 @@ module ncm_restart_tb;
     errors += model.errors;
     $display("INFO last write %s seed %0d: %0d rounds, %0d report beats, %0d symbols joined, %0d clk cycles",
              last_word, seed, rounds_done, beats_received, joiner.joined, cycle);
-    if (errors == 0) $display("BENCH PASS");
-    else             $display("BENCH FAIL %0d errors", errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("%0d checks failed", errors);
+    end
     $finish;
   endfunction
 
