@@ -92,4 +92,26 @@ scan-shift-netlist: cell-models | build
 	        echo "scan-shift: failed, see $(SCAN_DIR)/sim.log" >&2; exit 1; \
 	    fi
 
-.PHONY: synth synth-units equiv sim reset-x scan-shift scan-shift-netlist
+# -----------------------------------------------------------------------------
+# Restart bench
+# -----------------------------------------------------------------------------
+
+# The runs are those of the extra bench in the sign-off configuration.
+# RESTART_RTL takes another copy of the RTL, such as a mutated one under build/.
+RESTART_RTL ?= $(RTL_FILES)
+RESTART_DIR ?= build/restart
+
+restart: cell-models | build
+	@mkdir -p $(RESTART_DIR)
+	@printf '%s\n' -v $(CELL_MODELS) $(RESTART_RTL) tb/fakeram_256x128.sv model/ncm_model_pkg.sv tests/restart/ncm_restart_tb.sv > $(RESTART_DIR)/files.f
+	@python3 -c 'import tomllib; benches = tomllib.load(open("signoff/ncm_design.toml", "rb"))["extra_bench"]; \
+	    print("\n".join(next(b for b in benches if b["top"] == "ncm_restart_tb")["plusargs"]))' > $(RESTART_DIR)/runs
+	@failed=0; while read -r plusargs; do \
+	    log=$(RESTART_DIR)/$${plusargs#+}.log; \
+	    $(SIM) -f $(RESTART_DIR)/files.f --top ncm_restart_tb --seed $(SIM_SEED) $$plusargs > $$log 2>&1 || failed=1; \
+	    grep -q '^BENCH PASS' $$log || failed=1; \
+	    echo "restart $$plusargs: $$(grep -E '^BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	done < $(RESTART_DIR)/runs; \
+	if [ $$failed -ne 0 ]; then echo "restart: failed, see $(RESTART_DIR)" >&2; fi; exit $$failed
+
+.PHONY: synth synth-units equiv sim reset-x restart scan-shift scan-shift-netlist
