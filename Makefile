@@ -311,7 +311,7 @@ spare-reach: place
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x scan-shift
+CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.
@@ -324,6 +324,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/scan_shift build/scan_shift_final build/cases
+	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases
 
 .PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean

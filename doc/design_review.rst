@@ -59,7 +59,7 @@ and the cover.
      - high
      - Filter state is never initialized, and a new cell in a slot inherits the old cell's channel.
      - Restart flag per cell, set by reset and by a write to the entry.
-     - ``workload`` (first reports after reset), ``tablewrite``.
+     - ``workload`` (first reports after reset), ``tablewrite``. Restart bench (``+last=step``, ``+last=cfg``, ``+last=other``): each entry preloaded while the bridge still holds its last write restarts on one pass only.
    * - DR-7
      - medium
      - A second carrier's capture overwrites the RSSI and labels of the symbol in work.

@@ -138,7 +138,7 @@ abstract and rebuilds the other views.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
-| `tests/` | four-state reset and scan shift benches, failure cases of the checks |
+| `tests/` | four-state reset, scan shift and restart flag benches, failure cases of the checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout stages (floorplan, place, cts, route, eco, finish, views) and their settings |
 | `tools/` | synthesis, equivalence and simulation commands, tool versions |
