@@ -14,7 +14,8 @@ detailed routing, and the markers that sign-off's routing and DRC checks
 count. Overflow is the global-route overflow in tracks, area the
 standard-cell area without macros. A record of each run stands beside this
 file. Runs 007 and 008 were judged by a part of sign-off only, listed in
-their records, so their sign-off DRC count is not given.
+their records, so their sign-off DRC count is not given. Record 011 is a
+testbench run on the RTL and has no row in the table.
 
 .. table:: Runs
 
