@@ -13,6 +13,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*?)\)")
 ACTIVITY = re.compile(r'set "::so::activity\((.*?)\)" \{(\S+) (\S+)\}')
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC)")
+TIED_CLOCK = re.compile(r"^spare_\w+_low$")
 
 
 def group_name(instance):
@@ -48,10 +49,13 @@ def main():
     registers = {}
     gates = {}
     tree = []
+    tied = collections.Counter()
     for cell, name, body in INSTANCE.findall(netlist):
         name = name.lstrip("\\")
         pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
-        if cell.startswith("ICG"):
+        if TIED_CLOCK.match(pins.get("CLK", "")):
+            tied["gates" if cell.startswith("ICG") else "registers"] += 1
+        elif cell.startswith("ICG"):
             gate_of_net[pins.get("GCLK")] = name
             gates[name] = cell
         elif name.startswith(("clkbuf", "sram_clock_buffer")):
@@ -97,6 +101,7 @@ def main():
     total = sum(behind.values())
     print(f"Registers: {total}, behind a clock gate {behind['gated']} ({100.0 * behind['gated'] / total:.1f}%), "
           f"on the tree alone {behind['free']}")
+    print(f"Spare cells with a tied clock, left out: {tied['registers']} flip-flops, {tied['gates']} clock gates")
     print(f"Mean enable duty of the gated registers: {duty_sum / max(behind['gated'], 1):.3f} of the clock's edges")
     print()
     print("Gated registers by enable duty:")
