@@ -212,7 +212,8 @@ foreach line [split [read $handle] "\n"] {
             set gated_net [$net getName]
         }
     }
-    lappend plan [dict create old $old master $master spares $spares \
+    lappend plan [dict create old $old name $name master $master spares $spares \
+        spare_names [lmap spare $spares {$spare getName}] \
         data_nets $data_nets gated_net $gated_net before [change_slacks $data_nets $gated_net]]
 }
 close $handle
@@ -295,6 +296,16 @@ foreach change $plan {
         if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
             $iterm connect $tie
         }
+    }
+
+    # A rebuilt register swaps names with its spare, so that the register
+    # keeps its name for the comparison with the RTL, and the replaced cell
+    # takes the spare's name in its cluster
+    if {[dict get $change master] ne "" && [lindex [recipe_of [dict get $change master]] 0] eq "sdff"} {
+        set spare_name [$first getName]
+        $first rename "${spare_name}_taken"
+        $old rename $spare_name
+        $first rename [dict get $change name]
     }
     incr index
 }
@@ -383,8 +394,8 @@ foreach change $plan {
     lassign [dict get $change before] setup_before hold_before
     lassign [change_slacks [dict get $change data_nets] [dict get $change gated_net]] setup_after hold_after
     puts $report [format "%-4d %-44s %-20s %-34s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
-        $index [[dict get $change old] getName] [dict get $change master] \
-        [join [lmap spare $spares {$spare getName}] +] \
+        $index [dict get $change name] [dict get $change master] \
+        [join [dict get $change spare_names] +] \
         [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] \
         $setup_before $setup_after $hold_before $hold_after]
     incr index
