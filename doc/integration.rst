@@ -118,7 +118,7 @@ edge among the AHB-Lite pins (y = 89.580 um, M4).
 
 The insertion delay from each clock pin to the registers and macros is listed
 below, from the limits report of the final layout (``make limits``, run
-009), with the 5% derate of the early and late paths. The port registers are
+014), with the 5% derate of the early and late paths. The port registers are
 those that an input port reaches or that reach an output port.
 
 .. table:: Clock insertion delay
@@ -126,24 +126,28 @@ those that an input port reaches or that reach an output port.
    ======  ======  ===============================  =========  =========
    Clock   Corner  Pins                             Min (ps)   Max (ps)
    ======  ======  ===============================  =========  =========
-   clk     SS      registers (9,429)                246.8      320.2
-   clk     SS      SRAM clock pins (8)              248.6      288.2
-   clk     FF      registers                        144.9      186.2
-   clk     FF      SRAM clock pins                  145.7      169.1
-   hclk    SS      registers (90)                   67.1       82.1
-   hclk    FF      registers                        38.0       46.2
+   clk     SS      registers (9,429)                277.7      365.4
+   clk     SS      SRAM clock pins (8)              266.9      316.7
+   clk     FF      registers                        161.5      213.9
+   clk     FF      SRAM clock pins                  155.4      185.3
+   hclk    SS      registers (90)                   65.3       79.5
+   hclk    FF      registers                        36.9       44.6
    ======  ======  ===============================  =========  =========
 
 The skew at the port registers, as sign-off measures it (the largest
-distance of a port register's clock arrival from the mean), is 12.4 ps at SS
-for ``clk`` and 1.1 ps for ``hclk`` in the functional mode (run 009). The
+distance of a port register's clock arrival from the mean), is at most
+19.9 ps over the clocks, corners and modes (run 014). Release 1.2 has 148
+tree buffers on ``clk`` where release 1.1 had 255, because the cell table
+no longer loads the tree, and its insertion delay at SS is about 38 ps
+longer. The
 SRAM clock pins are fed one tree level above the register leaves, so they
 see slightly less insertion delay than the registers. The Liberty models
 count the insertion delay into every arc, so the top level times the block
-against the clock at its pin. The stream inputs need their data held 94 to
-154 ps after the ``clk`` edge at the pin, over the first and last data pins
-and the valid pin of each stream at the three corners (Section 8), which is
-about the insertion delay less the path to the first register. The top level should therefore clock the
+against the clock at its pin. The stream inputs need their data held 115 to
+194 ps after the ``clk`` edge at the pin, over the first and last data pins
+and the valid pin of each stream at the three corners (Section 8, run 014;
+94 to 154 ps in release 1.1), which is about the insertion delay less the
+path to the first register. The top level should therefore clock the
 FFT buffer's and the estimator's launching registers about that much after
 the block's pin, or add hold delay on the streams.
 
@@ -160,14 +164,14 @@ the block: the abstract obstructs M1 to M8 over the whole outline and M9
 between the straps. Only the notch is free on every layer.
 
 Sign-off feeds each rail over the whole length of its M9 straps, and then
-finds a static drop of 1.18% on ``VDD`` and 1.26% on ``VSS`` at the
-workload's power (run 009). A top level that feeds the straps at fewer points
+finds a static drop of at most 1.26% on the worse rail at the workload's
+power (run 014). A top level that feeds the straps at fewer points
 adds its own drop, and the two levels share the 3% of the specification.
 
-The power of the workload run at TT, from sign-off (run 009), is listed
+The power of the workload run at TT, from sign-off (run 014), is listed
 below. For each SRAM, sign-off adds the 3 mW that the specification assumes
-for an active macro to the power of the macro's typical-only view (3.24 to
-3.40 mW, nearly all of it the view's internal power). Each SRAM therefore
+for an active macro to the power of the macro's typical-only view (3.26 to
+3.39 mW, nearly all of it the view's internal power). Each SRAM therefore
 counts both, and the SRAM and total figures are estimates on the high side.
 
 .. table:: Power of the workload run
@@ -175,12 +179,12 @@ counts both, and the SRAM and total figures are estimates on the high side.
    ====================================  ============
    Item                                  mW
    ====================================  ============
-   Total                                 73.72
-   Clock network (buffers and gates)     5.02
-   Registers                             11.89
-   Combinational logic                   6.46
-   SRAMs, all eight                      50.35
-   Each SRAM, view and assumed 3 mW      6.24 to 6.40
+   Total                                 72.46
+   Clock network (buffers and gates)     4.44
+   Registers                             11.15
+   Combinational logic                   6.44
+   SRAMs, all eight                      50.43
+   Each SRAM, view and assumed 3 mW      6.26 to 6.39
    Leakage (in the total)                1.06
    ====================================  ============
 
@@ -247,7 +251,7 @@ shift order and the polarity of the data at its SI pin.
 The ASAP7 scan flip-flops have only QN, so each flip-flop inverts the
 shifted data, and a chain of odd length inverts from end to end. Within a
 chain the flip-flops of one clock net (a clock gate's output or a tree
-leaf) follow each other, so that only 665 shift hops in all cross from one
+leaf) follow each other, so that only 590 shift hops in all cross from one
 clock net to another and need hold padding against the skew between them.
 
 ``test_mode`` is held high during the whole test. It bypasses both reset
@@ -263,7 +267,8 @@ The ten synchronizer flip-flops (``u_core_reset``, ``u_fabric_reset``,
 ``u_ahb.u_ack_sync``, ``u_ahb.u_core_sync`` and ``u_regs.u_req_sync``, two
 stages each) are left off the chains, because they have asynchronous resets
 and no ASAP7 scan flip-flop has one. The SRAM arrays are black boxes to scan
-and carry no built-in self-test.
+and carry no built-in self-test. The 96 spare flip-flops have their inputs
+tied and are on no chain (Section 9).
 
 8 Hand-off views
 ================
@@ -297,31 +302,36 @@ stay in the build folder.
    ===========================  ==============================================  =============================================
 
 The models were compared with the block's own timing at each corner (run
-009). The largest difference over the 48 figures of a corner is 0.95 ps at
-SS, 0.79 ps at TT and 0.60 ps at FF. A few figures of the SS comparison are
-listed below, block and model.
+014). The largest difference over the 48 figures of a corner is 20.3 ps at
+SS, 12.7 ps at TT and 9.0 ps at FF, all of it at ``est_tvalid``, whose
+paths end at clock-gate enables: there the models ask for more setup and
+hold than the block (up to 7.6 and 20.3 ps at SS), so they are the more
+pessimistic. Every other figure agrees within 1.1 ps. In release 1.1 the
+largest difference was 0.95 ps, and the cause at ``est_tvalid`` was not
+traced. A few figures of the SS comparison are listed below, block and
+model.
 
 .. table:: Block timing against the SS model (ps, capacitance in fF)
 
    ==============  =====  ==================  ========  ========
    Pin             Clock  Figure              Block     Model
    ==============  =====  ==================  ========  ========
-   sym_tdata[0]    clk    setup               0.78      0.78
-   sym_tdata[0]    clk    hold                127.83    127.83
-   est_tdata[0]    clk    setup               28.56     28.56
-   est_tdata[0]    clk    hold                124.76    124.76
-   rpt_tready      clk    setup               192.58    192.58
-   haddr[0]        hclk   setup               113.03    113.02
-   hwdata[0]       hclk   hold                -18.04    -18.04
-   htrans[1]       hclk   setup               245.27    245.98
-   sym_tready      clk    clock to out max    606.17    606.25
-   est_tready      clk    clock to out min    548.81    547.86
-   rpt_tvalid      clk    clock to out max    653.66    654.27
-   rpt_tdata[0]    clk    clock to out min    408.84    408.30
-   hrdata[0]       hclk   clock to out max    218.51    217.84
-   hreadyout       hclk   clock to out min    194.38    193.77
-   clk             clk    capacitance         6.56      6.56
-   hclk            hclk   capacitance         4.38      4.38
+   sym_tdata[0]    clk    setup               -5.45     -5.45
+   sym_tdata[0]    clk    hold                169.12    169.12
+   est_tdata[0]    clk    setup               2.18      2.18
+   est_tdata[0]    clk    hold                148.18    148.18
+   rpt_tready      clk    setup               119.47    119.47
+   haddr[0]        hclk   setup               107.47    107.47
+   hwdata[0]       hclk   hold                -18.44    -18.44
+   htrans[1]       hclk   setup               239.66    240.38
+   sym_tready      clk    clock to out max    656.75    656.65
+   est_tready      clk    clock to out min    459.13    458.15
+   rpt_tvalid      clk    clock to out max    704.36    704.73
+   rpt_tdata[0]    clk    clock to out min    438.72    438.22
+   hrdata[0]       hclk   clock to out max    213.08    212.60
+   hreadyout       hclk   clock to out min    228.96    228.23
+   clk             clk    capacitance         6.06      6.06
+   hclk            hclk   capacitance         3.98      3.98
    ==============  =====  ==================  ========  ========
 
 Setup and hold are given at the pin with no input delay: setup is the delay
@@ -338,3 +348,49 @@ there. The SRAM views are typical only, and every arc through an SRAM rests
 on them with a 10% derate at each corner, so those arcs are estimates. Of
 the port arcs, only the setup and hold of ``rpt_tready`` reach an SRAM (its
 read enables, through ``pipe_en``).
+
+9 Spare cells and metal-only fixes
+==================================
+
+The block holds 720 spare cells in 48 clusters for a fix in metal and vias
+alone. Each cluster holds two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an
+AOI21x1, an OAI22x1, an XOR2x1, two SDFHx1 scan flip-flops, an ICGx2 clock
+gate, a TIEHIx1 and a TIELOx1, all RVT (specification, Section 10.9). Every
+placed cell lies within 30 um (Manhattan) of a complete cluster. The
+cluster sites are listed below, as the points around which each cluster's
+rows are filled.
+
+.. table:: Spare cluster sites
+
+   ========================  ========  ==================================================
+   Region                    Clusters  Sites (um)
+   ========================  ========  ==================================================
+   West of the macro row     15        y = 9.08, 41.08, 73.08 at x = 9.08, 41.08, 73.08;
+                                       y = 25.08, 57.08 at x = 25.08, 57.08, 89.08
+   North strip               17        y = 94.18, 126.18 at x = 106.82 to 266.82, 32 apart;
+                                       y = 110.18 at x = 122.82 to 250.82, 32 apart
+   Macro pin channels        12        x = 120.40, 163.56, 206.72, 249.88 at y = 15.10,
+                                       43.10, 71.10
+   East of the macro row     3         x = 274.24 at y = 15.10, 43.10, 71.10
+   Inner notch corner        1         x = 96.82, y = 81.12
+   ========================  ========  ==================================================
+
+The cells of cluster ``NN`` are named ``spare_cNN_KIND_M`` and their tie net
+``spare_cNN_low``. Every input of a spare, clock pins included, is on that
+net and every output is open, so the spares are neither on the clock tree
+nor on the scan chains. The chain list of the views states the number of
+spare flip-flops apart from the chains.
+
+A fix is written as a change list ``eco/NAME.changes``, one line
+``rebuild CELL`` for each cell whose function the spares take over, and is
+made by ``make metal-eco ECO_NAME=NAME`` on the routed block. The stage
+takes the nearest free spares of the kinds that rebuild the cell, moves
+the cell's pins to them, ties the old cell's inputs and leaves its outputs
+open, routes the changed nets again and writes the database, DEF, netlist,
+SPEF, GDS and (``make metal-eco-views``) the abstract and timing views in
+``build/eco_NAME``. A change of function starts from the netlist of the
+new RTL, whose changed cells are listed by hand. Each fix gets a sign-off
+configuration like ``signoff/ncm_eco_trial.toml``, whose frozen table holds
+the cells, their places, the pins and the outline to the routed block that
+the fix began from. Only the metal and via masks then change.
+

@@ -737,16 +737,16 @@ keeps every cell within the 30 um rule.
 
 Utilization counts standard cells, tap cells and macros over the notched core
 of 32,608 um2. The outline stays fixed as the netlist changes, so the
-figures below, taken from the netlist of 41,499 cells (run 009), differ from
-those of the derivation.
+figures below, taken from the netlist of 41,539 cells with the 720 spare
+cells (run 011), differ from those of the derivation.
 
 .. table:: Utilization
 
    ===============================  =========  ===========  ===========
    Stage                            Cells      Area (um2)   Utilization
    ===============================  =========  ===========  ===========
-   Floorplan, after the scan swap   46,787     17,766       54.5%
-   Placement, after repair          49,332     18,036       55.3%
+   Floorplan, after the scan swap   47,539     17,870       54.8%
+   Placement, after repair          49,890     18,135       55.6%
    Allowed after placement                                  50 to 64%
    ===============================  =========  ===========  ===========
 
@@ -778,8 +778,8 @@ Once the clock tree stands, each chain is stitched again with the same
 flip-flops and ports: the flip-flops of one clock net (a gate's output or a
 tree leaf) in a row, nearest first, and the nets in the order in which the
 placed chain met them. A hop between two clock nets pays their skew in hold,
-so the chains keep about 665 such hops, one for each change of net, against
-5,477 in placement order.
+so the chains keep about 590 such hops, one for each change of net, against
+5,369 in placement order (run 012).
 
 10.7 Outline at RTL freeze
 --------------------------
@@ -787,8 +787,8 @@ so the chains keep about 665 such hops, one for each change of net, against
 The outline was fixed when the RTL was frozen: a die of 279.180 x 139.590 um
 with a notch of 97.740 x 55.890 um at its north-west corner, from 54%
 utilization of the notched core (32,608 um2) by the cells and macros of the
-floorplan stage (Section 10.1). The routed block holds 46,453 cells without
-taps. From release 1.0 on, the released abstract fixes the pins as well:
+floorplan stage (Section 10.1). The routed block holds 46,844 cells without
+taps, 720 of them spares (run 012). From release 1.0 on, the released abstract fixes the pins as well:
 every pin that the pin placer places within its region (Section 10.2) takes
 the position of its pin in the released abstract, since the placer's choice
 follows the netlist.
@@ -817,6 +817,125 @@ most setup slack down, to RVT where the paths through it keep 32 ps at SS
 on extracted wires, else from SLVT to LVT. The three Vt flavours share
 footprint and pins, so no wire moves, and fill is laid again for the new
 implants. Clock gates, clock buffers and the ``pipe_en`` tree keep LVT.
+
+10.9 Spare cells
+----------------
+
+Spare cells are placed in 48 clusters at the floorplan stage, after the tap
+cells and before global placement, and are fixed there, so that placement
+and every later stage work around them. Each cluster holds the cells listed
+below, all in RVT.
+
+.. table:: Spare cluster
+
+   =====  ===========  =====  =================================================
+   Kind   Cell         Count  Use
+   =====  ===========  =====  =================================================
+   inv    INVx2        2      Inversions, and the second cell of an AND2, OR2
+                              or XNOR2 rebuilt from a NAND2, NOR2 or XOR2
+   buf    BUFx4        1      A repeater on a long changed net, or a buffer
+   nand2  NAND2x1      2      General logic
+   nor2   NOR2x1       2      General logic
+   aoi21  AOI21x1      1      Compound logic, or a NAND2 with B tied low
+   oai22  OAI22x1      1      The most frequent compound gate of the netlist
+   xor2   XOR2x1       1      Parity and sums
+   sdff   SDFHx1       2      A register with scan
+   icg    ICGx2        1      A gated clock for up to 10 registers (Section 6)
+   tiehi  TIEHIx1      1      A constant 1 for a change
+   tielo  TIELOx1      1      Ties the cluster's inputs, and a constant 0
+   =====  ===========  =====  =================================================
+
+The drives sit between the xp33 and xp5 sizes that most of the netlist uses
+and its strong cells, so that a spare can drive a changed net of 30 um. RVT
+keeps the leakage of cells that may never be used low. A cluster holds 15
+cells in rows 3 um wide, about three rows high (2.10 um2), so that it fits
+the 5.4 um of rows in a macro pin channel. Every input of a cluster,
+clock pins included, is tied to its TIELO (net ``spare_cNN_low``), and every
+output is open. The spares take VDD and VSS from the rails like any cell.
+
+The clusters stand at the following places:
+
+* a staggered lattice of 32 by 16 um fitted to the region west of the macro
+  row (15 clusters) and to the strip north of it (17 clusters). A point
+  inside a region lies at most 16 um (Manhattan) from a lattice site, and at
+  most 24 um at the region's edges, which leaves 6 um for half the cluster.
+* three in each macro pin channel and in the strip east of the macro row,
+  14, 42 and 70 um above the row's south edge (15 clusters). The channels
+  hold the SRAM read-data registers, the macro input logic and their hold
+  buffers.
+* one at the inner corner of the notch, where capture meets the stream pins.
+
+The 48 clusters hold 720 cells and 100.8 um2, which is 1.47% of the
+6,850 um2 of the other cells without taps and fill (run 011). Every placed
+cell lies within 30 um of a complete cluster, the farthest at 28.9 um.
+Both figures are measured on the placed and on the routed DEF by
+``scripts/spare_reach.py``, from the cell's centre to the nearest edge of
+the cluster's bounding box, and the check is required to pass with spare
+area between 1% and 3%.
+
+Spare flip-flops and the spare clock gate are neither on the clock tree nor
+on the scan chains. On the tree they would take clock power in every cycle
+and load their leaf, and on a chain they would lengthen the shift. A change
+that takes a spare flip-flop connects its clock pin to the leaf net of the
+register it rebuilds or feeds, and puts it in a chain by reconnecting SI
+and the next flip-flop's SI, which is a change in metal as well. The scan
+check counts the spare flip-flops apart from the chains, and the chain list
+of the hand-off views states their number.
+
+The spare gates and tie cells are marked dont-touch. The spare flip-flops
+and clock gate are not, because the clock tree builder stops on a
+dont-touch register. No repair or resizing finds a timing path through a
+spare, the Vt recovery takes only SLVT and LVT cells, and the tree and scan
+stages skip cells whose name starts with ``spare_``. The spare check of the
+routed block requires every spare to keep its cell and place and to stay
+tied off.
+
+10.10 Metal-only changes
+------------------------
+
+A change after tape-out uses the spares and the metal layers alone. The
+stage ``flow/metal_eco.tcl`` reads the routed database, a change list and
+the extracted parasitics of the routed block. Each line of the list names a
+cell whose function the spares take over (``rebuild NAME``). The stage
+takes the nearest free spares of the kinds that rebuild the cell's
+function, as listed below, moves every pin of the cell to the spare pin of
+the same name and joins a two-cell rebuild by a new net. The replaced cell
+stays in place with its inputs tied to the cluster's TIELO and its outputs
+open. A rebuilt register and its spare swap names, so that the register
+keeps its name for the comparison with the RTL. The wires of every changed net are removed and the nets are routed
+again by incremental global routing and detailed routing. The stage then
+extracts the parasitics, times both modes at both corners and writes the
+database, DEF, netlist, SPEF and GDS, and make writes the abstract and the
+timing views. No cell is added, moved, resized or swapped in Vt.
+
+.. table:: Rebuild of a function from spares
+
+   ======================  ===========
+   Function of the cell    Spares
+   ======================  ===========
+   INV                     inv
+   BUF, HB (hold cells)    buf
+   NAND2                   nand2
+   NOR2                    nor2
+   AND2                    nand2, inv
+   OR2                     nor2, inv
+   AOI21                   aoi21
+   OAI22                   oai22
+   XOR2                    xor2
+   XNOR2                   xor2, inv
+   SDFH                    sdff
+   ICG                     icg
+   ======================  ===========
+
+The stage fails when the router leaves a violation, when setup slack at SS
+falls below 25 ps or when hold slack at FF falls below 8 ps. A change of
+function is written as a change list against the netlist of the new RTL,
+with the RTL change as a patch in ``eco/`` that is applied to a copy, so
+that the frozen RTL and scripts still rebuild the released database. Each
+change has a sign-off configuration of its own, whose frozen table starts
+from the routed DEF that the change began from and keeps its cells and
+their places (fill included), the pins, their order, the outline and the
+ports.
 
 11 Sizing
 ==========

@@ -148,15 +148,16 @@ recovery and without parasitics, and took
 reference pin, which arrives 2.9 ps earlier at FF (150.5 against 153.4 ps).
 The stage's hold floor of 8 ps was thus judged 4.5 ps below sign-off.
 
-4 Proposed change
-=================
+4 Change
+========
 
 The only cause that lies in the flow's own scripts is the order of
 constraints and parasitics. The change below reads both modes' constraints
 again once the SPEF is in, so that every stage picks the reference pin on
 extracted wires of its own layout. It was tested with the correlation
 script and with the replay of Section 3 in a scratch copy of the
-repository, and no layout stage was run::
+repository, and then taken into the flow (``flow/corners.tcl``, proc
+``read_parasitics``)::
 
     --- flow/corners.tcl
     +# Port delays count from the register that the constraints find nearest the
@@ -194,13 +195,18 @@ by one (the router's own setting, in ``tools/``) brings the worst setup to
 +30.5 ps. The rest is margin on the safe side for setup, but hold can read
 up to 3.8 ps optimistic on single endpoints under 30 ps.
 
+On the layout of run 012, built with the change, the Vt recovery and the
+finish stage both report hold +11.1 ps at FF against +10.6 ps from
+sign-off, and the flow's setup at SS is +29.0 ps against sign-off's
++32.9 ps. On the netlist of release 1.1 with the spares, the Vt recovery made the same
+swaps with the change as without it (2,738, 1,013 and 5,252).
+
 5 Not checked
 =============
 
-- The proposed change is not integrated, and the eco and finish stages
-  were not run with it. Its effect on the Vt recovery's choices (the
-  swaps themselves use setup slack at SS, which it does not move) is not
-  measured.
+- Hold in the flow's timer reads 0.5 ps above sign-off at the worst
+  endpoint of run 012, so the Vt stage's 8 ps floor stands on a figure
+  that can be optimistic by that much.
 - Only mode func at SS and FF was compared path by path. Mode shift was
   checked only for the SEQ library change, and TT not at all.
 - The router's extraction was not traced to a rule or layer, and no

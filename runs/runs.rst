@@ -14,8 +14,11 @@ detailed routing, and the markers that sign-off's routing and DRC checks
 count. Overflow is the global-route overflow in tracks, area the
 standard-cell area without macros. A record of each run stands beside this
 file. Runs 007 and 008 were judged by a part of sign-off only, listed in
-their records, so their sign-off DRC count is not given. Record 011 is a
-testbench run on the RTL and has no row in the table.
+their records, so their sign-off DRC count is not given. Record 010
+compares the flow's timer with sign-off on the layout of run 009, and
+record 011 is a testbench run on the RTL, so neither has a row. The
+figures of run 013 come from the flow's own timer on the changed layout,
+and its sign-off is part of run 014.
 
 .. table:: Runs
 
@@ -33,4 +36,6 @@ testbench run on the RTL and has no row in the table.
    007-hold-buffers       sign-off    +59.7      0           +9.1       0         0       n/a       6,910
    008-power-recovery     sign-off    +35.4      0           +13.7      0         0       n/a       6,868
    009-release-1.1        sign-off    +34.0      0           +13.1      0         0       0         6,872
+   012-spare-cells        sign-off    +32.9      0           +10.6      0         0       0         6,951
+   013-metal-eco-trial    metal ECO   +28.1      0           +11.1      n/a       0       n/a       6,951
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========

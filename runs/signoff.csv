@@ -1,15 +1,15 @@
 name,figure,value
 ncm,bench_symbol_cycles,1722
-ncm,cell_area_um2,6872.17
+ncm,cell_area_um2,6951.03
 ncm,core_area_um2,38070.9
 ncm,die_area_um2,38970.7
-ncm,excepted_endpoints,5614
+ncm,excepted_endpoints,5746
 ncm,exceptions,16
-ncm,hold_slack_ns,0.013124
+ncm,hold_slack_ns,0.010594
 ncm,max_delays_ns,18.388
 ncm,period_ns,0.888
-ncm,power_mw,73.719
-ncm,setup_slack_ns,0.034029
-ncm,synth_cells,41499
-ncm,timed_endpoints,51420
-ncm,wire_length_um,286300
+ncm,power_mw,72.461
+ncm,setup_slack_ns,0.032923
+ncm,synth_cells,41531
+ncm,timed_endpoints,51405
+ncm,wire_length_um,288098
