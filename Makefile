@@ -274,7 +274,9 @@ image-spares: finish
 	QT_QPA_PLATFORM=offscreen SPARES=spare_ DEF=$(PNR_DIR)/5_finish.def IMAGE=$(CURDIR)/$(PNR_DIR)/5_finish_spares.png \
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/5_finish_spares_image.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/5_finish_spares_image.log; exit 1; }
-	convert $(PNR_DIR)/5_finish_spares.png -resize 800x -colors 64 doc/spares.png
+	@# A cluster is a few pixels across, so its highlight is grown into a disc
+	convert $(PNR_DIR)/5_finish_spares.png \( +clone -fx "(g>0.8 && r<0.25 && b<0.25)?1:0" -morphology Dilate Disk:4 \
+	    -fill '#00e000' -opaque white -transparent black \) -composite -resize 800x -colors 64 doc/spares.png
 
 # -----------------------------------------------------------------------------
 # Project checks outside sign-off
