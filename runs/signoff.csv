@@ -13,3 +13,17 @@ ncm,setup_slack_ns,0.032923
 ncm,synth_cells,41531
 ncm,timed_endpoints,51405
 ncm,wire_length_um,288098
+ncm_eco_trial,bench_symbol_cycles,1722
+ncm_eco_trial,cell_area_um2,6951.03
+ncm_eco_trial,core_area_um2,38070.9
+ncm_eco_trial,die_area_um2,38970.7
+ncm_eco_trial,excepted_endpoints,5746
+ncm_eco_trial,exceptions,16
+ncm_eco_trial,hold_slack_ns,0.010596
+ncm_eco_trial,max_delays_ns,18.388
+ncm_eco_trial,period_ns,0.888
+ncm_eco_trial,power_mw,72.4675
+ncm_eco_trial,setup_slack_ns,0.030607
+ncm_eco_trial,synth_cells,41531
+ncm_eco_trial,timed_endpoints,51405
+ncm_eco_trial,wire_length_um,288366
