@@ -300,11 +300,12 @@ foreach change $plan {
 
     # A rebuilt register swaps names with its spare, so that the register
     # keeps its name for the comparison with the RTL, and the replaced cell
-    # takes the spare's name in its cluster
+    # takes the spare's name and is fixed like a spare
     if {[dict get $change master] ne "" && [lindex [recipe_of [dict get $change master]] 0] eq "sdff"} {
         set spare_name [$first getName]
         $first rename "${spare_name}_taken"
         $old rename $spare_name
+        $old setPlacementStatus FIRM
         $first rename [dict get $change name]
     }
     incr index
