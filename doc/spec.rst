@@ -902,7 +902,8 @@ function, as listed below, moves every pin of the cell to the spare pin of
 the same name and joins a two-cell rebuild by a new net. The replaced cell
 stays in place with its inputs tied to the cluster's TIELO and its outputs
 open. A rebuilt register and its spare swap names, so that the register
-keeps its name for the comparison with the RTL. The wires of every changed net are removed and the nets are routed
+keeps its name for the comparison with the RTL, and the replaced cell is
+then fixed like the spare whose name it carries. The wires of every changed net are removed and the nets are routed
 again by incremental global routing and detailed routing. The stage then
 extracts the parasitics, times both modes at both corners and writes the
 database, DEF, netlist, SPEF and GDS, and make writes the abstract and the

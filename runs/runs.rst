@@ -18,7 +18,8 @@ their records, so their sign-off DRC count is not given. Record 010
 compares the flow's timer with sign-off on the layout of run 009, and
 record 011 is a testbench run on the RTL, so neither has a row. The
 figures of run 013 come from the flow's own timer on the changed layout,
-and its sign-off is part of run 014.
+and its sign-off is the row 014 T, the trial rebuilt from the build of
+run 014.
 
 .. table:: Runs
 
@@ -38,4 +39,6 @@ and its sign-off is part of run 014.
    009-release-1.1        sign-off    +34.0      0           +13.1      0         0       0         6,872
    012-spare-cells        sign-off    +32.9      0           +10.6      0         0       0         6,951
    013-metal-eco-trial    metal ECO   +28.1      0           +11.1      n/a       0       n/a       6,951
+   014-release-1.2        sign-off    +32.9      0           +10.6      0         0       0         6,951
+   014-release-1.2 T      sign-off    +30.6      0           +10.6      n/a       0       0         6,951
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========

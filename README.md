@@ -5,47 +5,147 @@ modem. It takes the FFT output of four receive antennas, removes the serving
 cell's reference signal, and reports RSRP and RSRQ of up to 16 neighbor cells
 over a 25-RB measurement bandwidth. It is one hard macro in ASAP7 with a core
 clock of 1.125 GHz, an AHB-Lite register port at 400 MHz, eight
-`fakeram_256x128` SRAMs and 41,499 standard cells at synthesis (46,453
-after scan, clock tree, repair and the Vt recovery, without taps), in a
-279.18 x 139.59 um outline with its north-west corner notched (97.74 x
-55.89 um) for the FFT's output buffer.
+`fakeram_256x128` SRAMs and 41,539 standard cells at synthesis (46,844
+after scan, clock tree, repair and the Vt recovery, without taps, 720 of
+them spare cells), in a 279.18 x 139.59 um outline with its north-west
+corner notched (97.74 x 55.89 um) for the FFT's output buffer.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off, release 1.1.** One `make signoff` from a clean clone
-of commit `8998f65` rebuilt every stage and gave `SIGNOFF PASS ncm: 30
-passed`, the project's own checks passed, and `signoff run --release`
-passed on the same layout (run 009, `runs/009-release-1.1.rst`). Release 1.1 keeps the
-footprint of release 1.0 and meets every target of the specification.
-Of the release's own targets, leakage at TT is not met and stands in
-`signoff/pending` (Release 1.1 below). SRAM timing and power rest on the
-kit's typical-only `fakeram_256x128` views, so the figures that involve the
-macros are estimates.
+**Status: signed off, release 1.2.** One `make signoff` from a clean clone
+of commit `441086a` rebuilt every stage and gave `SIGNOFF PASS ncm:
+30 passed`, the project's own checks passed, `signoff run --release`
+passed on the same layout, and the trial of metal-only changes built from
+it passed its own sign-off with the frozen check judged (run 014,
+`runs/014-release-1.2.rst`). Release 1.2 keeps the footprint of release 1.0
+and meets every target of the specification. Leakage at TT, a target of
+release 1.1, is still not met and stands in `signoff/pending`. SRAM timing
+and power rest on the kit's typical-only `fakeram_256x128` views, so the
+figures that involve the macros are estimates.
 
 ## Targets and results
 
 The table compares each target of the specification with the measured
-figure. Figures marked 009 come from the clean `make signoff` of run 009
-(commit `8998f65`).
+figure. Figures marked 014 come from the clean `make signoff` of run 014
+(commit `441086a`).
 
 | Target | Limit | Measured | Run, commit | From |
 |---|---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C | 0.888 ns | +34.0 ps slack (func), +1,484 ps (shift) | 009, `8998f65` | sign-off slack |
-| Hold, FF and SS (TT also reported) | >= 0 | +13.1 ps at FF, +35.3 ps at SS, +24.2 ps at TT | 009, `8998f65` | sign-off slack |
-| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | 009, `8998f65` | sign-off slack, crossings |
-| Symbol time, 16 cells, first RE read to last state write | <= 1,800 cycles (goal) | 1,722 cycles | 009, `8998f65` | sign-off goals, bench `+test=workload` |
-| Outline, bounding box | <= 38,971 um2 (goal) | 38,970.7 um2 (279.18 x 139.59 um) | 009, `8998f65` | sign-off goals |
-| Notch | 35% x 40% of the die | 97.74 x 55.89 um (35.0%, 40.0%) | 009, `8998f65` | `make check` |
+| Core clock setup, SS 0.63 V 100 C | 0.888 ns | +32.9 ps slack (func), +1,485 ps (shift) | 014, `441086a` | sign-off slack |
+| Hold, FF and SS (TT also reported) | >= 0 | +10.6 ps at FF, +33.5 ps at SS, +20.7 ps at TT | 014, `441086a` | sign-off slack |
+| Fabric clock | 2.5 ns, asynchronous | met, crossings bounded and listed | 014, `441086a` | sign-off slack, crossings |
+| Symbol time, 16 cells, first RE read to last state write | <= 1,800 cycles (goal) | 1,722 cycles | 014, `441086a` | sign-off goals, bench `+test=workload` |
+| Outline, bounding box | <= 38,971 um2 (goal) | 38,970.7 um2 (279.18 x 139.59 um) | 014, `441086a` | sign-off goals |
+| Notch | 35% x 40% of the die | 97.74 x 55.89 um (35.0%, 40.0%) | 014, `441086a` | `make check` |
 | Cell gap | <= 8 cycles | 4 cycles | bench, `ef468b0` | specification, Section 4.2 |
-| SLVT share of cells | <= 28% | 6.7% (3,104 of 46,453) | 009, `8998f65` | `make vt-mix` on the routed DEF |
-| Core-domain skew | <= 80 ps | 33.0 ps (project script), 28.7 ps (sign-off) | 009, `8998f65` | `scripts/clock_skew.tcl`, sign-off clocks |
-| Starting utilization of the notched core | 54% | 54.5% at floorplan (17,766 of 32,608 um2), 55.3% placed | 009, `8998f65` | floorplan stage, `make check` |
-| Static IR drop per rail, 3 mW per SRAM | <= 3% | 1.18% (VDD), 1.26% (VSS) | 009, `8998f65` | sign-off ir |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | 009, `8998f65` | sign-off routing |
-| Port delays (400, 355, 1,250 ps) | locked limits | met in both modes | 009, `8998f65` | sign-off sdc, slack |
-| Router violations | 0 | 0 | 009, `8998f65` | route stage |
-| Coverage, mutants | 90% / 26 of 30, 14 of 20 | 99.3% lines, 98.8% branches / 29 of 30, 19 of 20 | 009, `8998f65` | sign-off coverage, mutants |
-| Power, workload run (estimate) | none | 73.7 mW | 009, `8998f65` | sign-off power |
+| SLVT share of cells | <= 28% | 6.2% (2,914 of 46,844) | 014, `441086a` | `make vt-mix` on the routed DEF |
+| Core-domain skew | <= 80 ps | 51.2 ps (project script), 38.8 ps (sign-off) | 014, `441086a` | `scripts/clock_skew.tcl`, sign-off clocks |
+| Starting utilization of the notched core | 54% | 54.8% at floorplan (17,870 of 32,608 um2), 55.6% placed | 014, `441086a` | floorplan stage, `make check` |
+| Static IR drop per rail, 3 mW per SRAM | <= 3% | 1.26% (worst rail) | 014, `441086a` | sign-off ir |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 or M9 | 014, `441086a` | sign-off routing |
+| Port delays (400, 355, 1,250 ps) | locked limits | met in both modes | 014, `441086a` | sign-off sdc, slack |
+| Router violations | 0 | 0 | 014, `441086a` | route stage |
+| Coverage, mutants | 90% / 26 of 30, 14 of 20 | 99.3% lines, 98.8% branches / 29 of 30 (28 by the design's bench alone), 19 of 20 | 014, `441086a` | sign-off coverage, mutants |
+| Power, workload run (estimate) | none | 72.5 mW | 014, `441086a` | sign-off power |
+
+## Release 1.2
+
+Release 1.2 adds spare cells and a metal-only change stage to the block on
+the footprint of release 1.0, and gates the clock of the cell table. The
+function at the ports is unchanged. Its figures are measured on the final
+layout against release 1.1 (commit `8998f65`, run 009), which `git
+checkout 8998f65 && make signoff` rebuilds.
+
+| Figure | 1.1, run 009 (`8998f65`) | 1.2, run 014 (`441086a`) | Target | Met |
+|---|---|---|---|---|
+| Spare clusters, cells, area | none | 48 clusters, 720 cells, 100.8 um2 (1.47% of the cell area) | 1% to 3% | yes |
+| Worst reach to a complete cluster (`make spare-reach`) | none | 28.9 um | <= 30 um | yes |
+| Cell-table registers gated | 0 of 647 | 548 of 647, 37 gates (99 counters and status registers stay on the tree) | gated | yes |
+| Power without the SRAMs, workload, TT | 23.37 mW | 22.03 mW | <= 23.37 mW | yes |
+| Leakage, TT (sign-off) | 1.06 mW (standard cells 0.027) | 1.06 mW (standard cells 0.025) | <= 0.76 mW (release 1.1) | no |
+| Leakage, SS 100 C (`make reports`) | 1.25 mW (standard cells 0.215) | 1.23 mW (standard cells 0.202) | reported | |
+| Standard-cell area, with the spares | 6,872 um2 | 6,951 um2 | <= 7,252 um2 | yes |
+| Hold buffers (`make reports`) | 1,816 | 1,879 | <= 2,400 | yes |
+| Setup slack, SS func | +34.0 ps | +32.9 ps | >= +25 ps | yes |
+| Hold slack, FF | +13.1 ps | +10.6 ps | >= +8 ps | yes |
+| Trial of metal-only changes (`make eco-trial`) | none | 10 changes, 13 spares, 3.5 to 14.2 um to the spare, 3.0 to 35.5 um of wire added, `SIGNOFF PASS ncm_eco_trial: 31 passed` with frozen judged, setup +30.6 ps, hold +10.6 ps | SIGNOFF PASS, frozen judged | yes |
+
+The spare clusters are marked on the routed block below (`make
+image-spares`).
+
+![Spare clusters](doc/spares.png)
+
+What changed in the flow and the design:
+
+- Spare clusters are placed and fixed at the floorplan stage before the
+  functional cells: a staggered 32 x 16 um lattice west and north of the
+  macro row, three in each macro pin channel and east of the row, one at
+  the notch corner (specification, Section 10.9). Their inputs are tied to
+  the cluster's TIELO and their outputs open. They are neither on the
+  clock tree nor on the chains, and every stage and check of the project
+  knows them by the prefix `spare_` (run 012).
+- `scripts/spare_reach.py` measures on a DEF that every cluster is complete
+  and fixed, the spare share of the cell area and the reach of every cell
+  to a complete cluster. It runs in CI on the placed DEF and in `make
+  signoff` on the routed one, where every spare must also be free.
+- The metal-only stage `flow/metal_eco.tcl` makes a change list on the
+  routed database with the nearest free spares, routes only the changed
+  nets again, extracts, times and writes every view (`make metal-eco`,
+  `make metal-eco-views`). `make eco-trial` rebuilds a trial of ten
+  function-preserving changes and runs its own sign-off configuration,
+  `signoff/ncm_eco_trial.toml`, whose frozen table starts from the routed
+  DEF (run 013).
+- The cell table, `SERV_PCI` and the restart write bits load through 37
+  clock gates on their write strobes (RTL commit `cc1dcae`, reason from the
+  clock-gating report of run 009). The clock tree of `clk` fell from 255 to
+  148 buffers and the clock network from 5.02 to 4.44 mW.
+- The flow's timer reads both modes' constraints again after extraction,
+  which brought its hold at FF within 2 ps of sign-off in both the Vt
+  recovery and the finish stage. `make timer-correlation` puts the flow's
+  and sign-off's worst endpoints side by side (run 010).
+- A second bench of the block (`tests/restart`) catches a surviving mutant
+  of the restart flags (run 011).
+
+Open or estimated:
+
+- Leakage at TT is 1.06 mW against the 0.76 mW of release 1.1's target. The
+  typical-only view of the eight SRAMs alone states 1.031 mW. The row
+  `leakage_tt_mw` in `signoff/pending` keeps it listed.
+- The flow's timer still reads setup about 4 ps below sign-off, from the
+  router's extraction and its timing of inputs on one net (run 010), and
+  its hold can read up to 3.8 ps above sign-off on single endpoints.
+- The hold margin at FF fell from +13.1 to +10.6 ps: the worst path is a
+  scan hop into `u_regs.serv_pci`, whose registers now sit on a clock gate
+  of their own.
+- The Liberty models differ from the block's own timing by up to 20.3 ps
+  (SS) at `est_tvalid`, whose paths end at clock-gate enables; the models
+  are the more pessimistic there. Release 1.1's largest difference was
+  0.95 ps. The cause was not traced.
+- After a register is rebuilt from a spare, the replaced flip-flop carries
+  the spare's name and counts as a free spare at the old register's place
+  (the trial's check reports 12 spares used for 13 taken). A replaced
+  register of another drive or Vt than the spare would be reported as a
+  spare of the wrong cell. The metal-only stage has no recipe for cells
+  such as OAI221 or AO32, and no change of function was tried.
+- The 99 counters, status and read-data registers of the register unit
+  stay on the free clock.
+- SRAM timing and power rest on the kit's typical-only `fakeram_256x128`
+  views, with a 10% derate at each corner. Every path and Liberty arc
+  through an SRAM, and the power and IR figures, are estimates. Sign-off
+  adds the specification's 3 mW per SRAM to the view's own figure, so the
+  power figure is high (integration notes, Section 4).
+- ASAP7 has no antenna rules and no device-level LVS deck, so sign-off
+  checks neither. Its DRC runs on 79 of the die's 392 windows.
+- The Liberty models leave out the bound of two `hclk` periods from
+  `hresetn` to `hreadyout` and `hresp`, so they are tighter than the block
+  there.
+- Two mutants survive (divider step count, table search with no match).
+  Both change no output under any input by reasoning on the RTL, which no
+  tool has proved. The restart bench is an extra bench, which sign-off does
+  not count at a release; the design's bench alone catches 28 of 30.
+- Four rotators are built. Two are allowed, but that build was not made.
+- The plan's M6 and M7 layer rule for the `pipe_en` tree is not applied,
+  since the path meets its budget without it (specification, Section 6).
 
 ## Release 1.1
 
@@ -88,36 +188,9 @@ What changed in the flow and the design:
 - The route stage's violation count also reads the router's summary line,
   and the stage stops when neither can be read.
 
-Open or estimated:
-
-- Leakage at TT is 1.06 mW against the 0.76 mW of the release target. The
-  typical-only view of the eight SRAMs alone states 1.031 mW, so no change
-  of the standard cells can meet it. Three changes cut the standard cells'
-  leakage at TT from 0.050 to 0.027 mW (and at SS 100 C from 0.36 to
-  0.22 mW): the Vt recovery after routing, setup repair on global routes
-  only where a path misses, and 3,026 fewer hold buffers. The row
-  `leakage_tt_mw` in `signoff/pending` keeps it listed.
-- SRAM timing and power rest on the kit's typical-only `fakeram_256x128`
-  views, with a 10% derate at each corner. Every path and Liberty arc
-  through an SRAM, and the power and IR figures, are estimates. Sign-off
-  adds the specification's 3 mW per SRAM to the view's own 3.2 to 3.4 mW,
-  so the power figure is high (integration notes, Section 4).
-- The 647 registers of the cell table stay ungated (0.88 mW), since their
-  write enable crosses from the AHB clock domain.
-- ASAP7 has no antenna rules and no device-level LVS deck, so sign-off
-  checks neither. Its DRC runs on 79 of the die's 392 windows.
-- The Liberty models leave out the bound of two `hclk` periods from
-  `hresetn` to `hreadyout` and `hresp`, so they are tighter than the block
-  there.
-- Two mutants survive (divider step count, table search with no match).
-  Both change no output under any input by reasoning on the RTL, which no
-  tool has proved.
-- Four rotators are built. Two are allowed, but that build was not made.
-- The plan's M6 and M7 layer rule for the `pipe_en` tree is not applied,
-  since the path meets its budget without it (specification, Section 6).
-- The thinnest margins are setup at SS (+34.0 ps, from `rst_n` to
-  `est_tready`, and +34.3 ps between registers in the angle unit) and hold
-  at FF (+13.1 ps, `est_tdata` into its skid buffer).
+Release 1.1 left the cell table ungated and listed leakage at TT as not
+met. The first is done in release 1.2, and the open items that still apply
+are listed there.
 
 ## Release 1.0
 
@@ -140,13 +213,14 @@ abstract and rebuilds the other views.
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
 | `tests/` | four-state reset, scan shift and restart flag benches, failure cases of the checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages (floorplan, place, cts, route, eco, finish, views) and their settings |
+| `flow/` | layout stages (floorplan with spare clusters, place, cts, route, eco, finish, views, metal-only change) and their settings |
 | `tools/` | synthesis, equivalence and simulation commands, tool versions |
-| `scripts/` | the project's own checks and reports (floorplan and scan, skew, Vt mix, views, limits, hold buffers, leakage, clock gating, picture) |
-| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | the project's own checks and reports (floorplan and scan, skew, Vt mix, spare reach, views, limits, hold buffers, leakage, clock gating, timer correlation, pictures) |
+| `signoff/` | sign-off configurations of the block and of the metal-only trial, locked limits |
 | `views/` | committed text views for integration, written by `make views` |
-| `doc/` | specification, interface, integration notes, review table |
+| `doc/` | specification, interface, integration notes, review table, layout pictures |
 | `runs/` | run table, records and recorded sign-off figures |
+| `eco/` | change lists of metal-only changes (the trial) |
 
 ## Use
 
@@ -164,13 +238,14 @@ the flow through placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, the
 equivalence proof of the synthesized netlist against the RTL,
 `signoff run --early` on the placed DEF, the floorplan and scan check, the
-SLVT share, the four-state reset simulation and the scan shift through all
-eight chains.
+SLVT share, the spare reach, the four-state reset simulation, the restart
+bench and the scan shift through all eight chains.
 
 The hand-off commands are
 
     make views       # LEF, SS/TT/FF Liberty, SDC of both modes, netlist, scan chain list, SPEF
     make signoff     # RTL to GDS, views, limits report, sign-off, the project's own checks and reports
+    make eco-trial   # the trial of metal-only changes on the routed block, and its sign-off
 
 `make views` writes into `build/pnr/views/` and checks each view.
 `make views-update` copies the text views into `views/` after a layout
@@ -180,4 +255,11 @@ slew and insertion delay by corner and mode), runs the whole sign-off and
 then the project's own checks and `make reports` (hold buffers by padded
 path, leakage at TT and SS 100 C, clock-gate coverage and clock power). The thread count is pinned to 8, with which
 the layout repeats bit for bit. The block is one level, so there is no flat
-timing across a hierarchy. `make image-final` redraws the picture above.
+timing across a hierarchy. `make image-final` redraws the picture above
+and `make image-spares` the picture of the spare clusters
+(`doc/spares.png`).
+
+A metal-only fix is a change list `eco/NAME.changes` made by `make
+metal-eco ECO_NAME=NAME` in `build/eco_NAME`, with its views from `make
+metal-eco-views ECO_NAME=NAME` and a sign-off configuration of its own like
+`signoff/ncm_eco_trial.toml` (integration notes, Section 9).
