@@ -28,6 +28,16 @@ synth: | build
 synth-units: synth
 	$(call restage,synth-units,$(SYNTH_INPUTS),build/synth/units/reports/cells_by_unit.rpt,$(units_run))
 
+# The patched RTL of revision 2, for sign-off's equivalence check
+REV2_SYNTH = build/rev2/synth
+
+rev2_synth_run = $(SYNTH) tools/synth.tcl $(REV2_SYNTH) $(REV2_SYNTH)/files.f > $(REV2_SYNTH)/synth.log 2>&1 || { tail -20 $(REV2_SYNTH)/synth.log; exit 1; }; grep FLOW-040 $(REV2_SYNTH)/synth.log
+
+rev2-synth: rev2-sources
+	@mkdir -p $(REV2_SYNTH)
+	@python3 -c 'import json; print("\n".join(json.load(open("build/rev2/design.json"))["files"]))' > $(REV2_SYNTH)/files.f
+	$(call restage,rev2-synth,build/rev2/design.json $(REV2_SYNTH)/files.f $$(cat $(REV2_SYNTH)/files.f) constraints/func.sdc tools/synth.tcl,$(REV2_SYNTH)/ncm.v,$(rev2_synth_run))
+
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
 # -----------------------------------------------------------------------------
@@ -43,20 +53,22 @@ equiv: synth
 # Simulation of the testbench, one run per plusargs entry
 # -----------------------------------------------------------------------------
 
-SIM_SEED ?= 1
+SIM_SEED    ?= 1
+DESIGN_JSON ?= design.json
+SIM_DIR     ?= build/sim
 
 sim: | build
-	@mkdir -p build/sim
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); bench = design["bench"]; \
+	@mkdir -p $(SIM_DIR)
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); bench = design["bench"]; \
 	    files = design["files"] + bench["files"]; \
 	    files += [m for m in ["tb/fakeram_256x128.sv"] if m not in files]; \
-	    open("build/sim/files.f", "w").write("\n".join(files) + "\n"); \
-	    open("build/sim/top", "w").write(bench["top"]); \
-	    open("build/sim/runs", "w").write("\n".join(bench["plusargs"]) + "\n")'
+	    open("$(SIM_DIR)/files.f", "w").write("\n".join(files) + "\n"); \
+	    open("$(SIM_DIR)/top", "w").write(bench["top"]); \
+	    open("$(SIM_DIR)/runs", "w").write("\n".join(bench["plusargs"]) + "\n")'
 	@failed=0; while read -r plusargs; do \
 	    echo "sim: $$plusargs"; \
-	    $(SIM) -f build/sim/files.f --top $$(cat build/sim/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
-	done < build/sim/runs; exit $$failed
+	    $(SIM) -f $(SIM_DIR)/files.f --top $$(cat $(SIM_DIR)/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
+	done < $(SIM_DIR)/runs; exit $$failed
 
 # -----------------------------------------------------------------------------
 # Reset and scan simulations
@@ -114,4 +126,4 @@ restart: cell-models | build
 	done < $(RESTART_DIR)/runs; \
 	if [ $$failed -ne 0 ]; then echo "restart: failed, see $(RESTART_DIR)" >&2; fi; exit $$failed
 
-.PHONY: synth synth-units equiv sim reset-x restart scan-shift scan-shift-netlist
+.PHONY: synth synth-units rev2-synth equiv sim reset-x restart scan-shift scan-shift-netlist
