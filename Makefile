@@ -174,6 +174,36 @@ eco-trial: | build
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=build/eco_trial/5_finish.def
 
 # -----------------------------------------------------------------------------
+# Revision 2 sources
+# -----------------------------------------------------------------------------
+
+# Revision 2 is the released sources with the patches of eco/rev2 applied,
+# in a copy under build/rev2/src. A patch that no longer applies exactly
+# stops the build. build/rev2/design.json points at the copies.
+REV2_DIR     = build/rev2
+REV2_SRC     = $(REV2_DIR)/src
+REV2_PATCHES = eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch
+
+rev2-sources: | build
+	@rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
+	@cp -r rtl model tb tests design.json $(REV2_SRC)/
+	@for patch in $(REV2_PATCHES); do \
+	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet -d $(REV2_SRC) < $$patch \
+	        || { echo "rev2-sources: $$patch does not apply to the released sources" >&2; exit 1; }; \
+	done
+	@python3 -c 'import json; design = json.load(open("$(REV2_SRC)/design.json")); \
+	    copy = lambda path: "$(REV2_SRC)/" + path if path.startswith(("rtl/", "model/", "tb/", "tests/")) else path; \
+	    design["files"] = [copy(path) for path in design["files"]]; \
+	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	    design["model"] = copy(design["model"]); \
+	    json.dump(design, open("$(REV2_DIR)/design.json", "w"), indent=2)'
+	@echo "rev2-sources: $(words $(REV2_PATCHES)) patches applied in $(REV2_SRC)"
+
+# The patched testbench on the patched RTL
+rev2-sim: rev2-sources
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(REV2_DIR)/design.json SIM_DIR=$(REV2_DIR)/sim
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 

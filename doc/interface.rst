@@ -137,14 +137,17 @@ as AHB-Lite requires.
 3.2 Register map
 ----------------
 
-The register map is listed below. Addresses are byte addresses.
+The register map is listed below. Addresses are byte addresses. Two
+revisions of the block exist, and they differ only in ``ID`` and in
+``STATUS`` bit 2 (Section 3.3). Entries marked "rev. 2" hold for revision 2
+alone.
 
 .. table:: Register map
 
    =============  ===============  ======  ==========================================
    Address        Name             Access  Reset
    =============  ===============  ======  ==========================================
-   0x000          ID               RO      0x4E434D01
+   0x000          ID               RO      0x4E434D01, rev. 2: 0x4E434D02
    0x008          STATUS           W1C     0
    0x010 + 4 c    SERV_PCI[c]      RW      0, for carriers c = 0 to 3
    0x020          SYM_CYCLES       RO      0
@@ -165,6 +168,8 @@ RC registers are read-only, and any write clears them to 0.
    STATUS          0        FRAME        A symbol was discarded for a tlast
                                          mismatch or a length other than 300
    STATUS          1        ALIGN        A symbol was discarded for a tag mismatch
+   STATUS          2        SAT          Rev. 2: a report with ``rssi_sat`` high was
+                                         taken; reads 0 in revision 1
    SERV_PCI[c]     8:0      pci          Serving cell N_ID on carrier c
    SYM_CYCLES      15:0     cycles       Cycles of the most recent symbol, first RE
                                          read to last filter-state write, both
@@ -184,6 +189,23 @@ RC registers are read-only, and any write clears them to 0.
 A write to STATUS clears each bit written as 1. A write to either word of a
 cell entry sets that cell's restart flag.
 
+3.3 Revisions
+-------------
+
+The low byte of ``ID`` is the revision. Firmware reads ``ID`` once after
+``hresetn`` and treats ``STATUS.SAT`` as present only when the low byte is 2
+or more. In revision 1 the bit reads 0 and writes to it have no effect.
+
+In revision 2, ``STATUS.SAT`` is set in the cycle after beat 0 of a report
+with ``rssi_sat`` high is taken, that is, a clock edge at which
+``rpt_tvalid`` and ``rpt_tready`` are high and ``rpt_tlast`` is low with
+``rpt_tdata[48]`` high. Beat 1 never sets it, and neither does a beat that
+waits with ``rpt_tready`` low. It follows the rules of ``FRAME`` and
+``ALIGN``: a write of 1 clears it, a write of 0 leaves it, and a set in the
+cycle of a clearing write wins (Section 5). A read returns the value at the
+core-domain cycle in which the access is made there, so a report taken while
+a read crosses may or may not be seen by that read.
+
 4 Resets
 ========
 
@@ -196,7 +218,8 @@ The effect of each reset is listed below.
    ==============  =====================================================================
    rst_n low       ``sym_tready``, ``est_tready`` and ``rpt_tvalid`` fall at once.
                    Symbol store, report FIFO, pipeline valid bits, cell table and
-                   registers are cleared, and every restart flag is set. AHB
+                   registers are cleared (``STATUS.SAT`` of revision 2 too), and
+                   every restart flag is set. AHB
                    accesses end with ERROR while the core is in reset, also one
                    that was waiting on the core when the reset came. After
                    release, each stream is discarded up to its next ``tlast``.
@@ -207,7 +230,8 @@ The effect of each reset is listed below.
                    already passed to the core completes there with its own address
                    and data. The core keeps running. After release, no new request
                    starts until the core's acknowledge of the old one has fallen,
-                   so the first access may wait longer.
+                   so the first access may wait longer. ``STATUS``, ``STATUS.SAT``
+                   of revision 2 included, keeps its value.
    ==============  =====================================================================
 
 5 Contention
@@ -239,6 +263,8 @@ is listed below.
                                                    still end with ERROR.
    AHB write to STATUS in the cycle a new error    The new error bit is set, whatever was written.
    is detected
+   Rev. 2: AHB write to STATUS in the cycle a      ``STATUS.SAT`` is set, whatever was written.
+   saturated beat 0 is taken
    AHB write to an RC register in the cycle it     The clear wins and the count restarts from 0.
    counts
    A symbol starts with both buffers full          Capture holds the first beat, ``sym_tready`` and
