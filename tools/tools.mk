@@ -116,7 +116,7 @@ RESTART_DIR ?= build/restart
 restart: cell-models | build
 	@mkdir -p $(RESTART_DIR)
 	@printf '%s\n' -v $(CELL_MODELS) $(RESTART_RTL) tb/fakeram_256x128.sv model/ncm_model_pkg.sv tests/restart/ncm_restart_tb.sv > $(RESTART_DIR)/files.f
-	@python3 -c 'import tomllib; benches = tomllib.load(open("signoff/ncm_design.toml", "rb"))["extra_bench"]; \
+	@python3 -c 'import tomllib; benches = tomllib.load(open("signoff/ncm.toml", "rb"))["extra_bench"]; \
 	    print("\n".join(next(b for b in benches if b["top"] == "ncm_restart_tb")["plusargs"]))' > $(RESTART_DIR)/runs
 	@failed=0; while read -r plusargs; do \
 	    log=$(RESTART_DIR)/$${plusargs#+}.log; \
