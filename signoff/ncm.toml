@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/ncm_design.toml"
+design = "design.json"
 
 [files]
 synth = "build/synth/ncm.v"
@@ -28,3 +29,16 @@ built = "build/pnr/views/ncm_*.sdc"
 [[rebuilt]]
 committed = "views/ncm_scan_chains.txt"
 built = "build/pnr/views/ncm_scan_chains.txt"
+
+# -----------------------------------------------------------------------------
+# Extra benches
+# -----------------------------------------------------------------------------
+
+# Each run walks all 16 entries as the last one written before three symbols.
+# The model stands in the bench's files because the extra bench gets only the
+# design's RTL and the macro model.
+[[extra_bench]]
+top = "ncm_restart_tb"
+files = ["model/ncm_model_pkg.sv", "tests/restart/ncm_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+last=step", "+last=cfg", "+last=other"]

@@ -3,7 +3,6 @@
 # =============================================================================
 
 include = "signoff/ncm.limits.toml"
-design = "design.json"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -66,19 +65,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted in the floorplan and placement"
-
-# -----------------------------------------------------------------------------
-# Extra benches
-# -----------------------------------------------------------------------------
-
-# Each run walks all 16 entries as the last one written before three symbols.
-# The model stands in the bench's files because the extra bench gets only the
-# design's RTL and the macro model.
-[[extra_bench]]
-top = "ncm_restart_tb"
-files = ["model/ncm_model_pkg.sv", "tests/restart/ncm_restart_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+last=step", "+last=cfg", "+last=other"]
 
 # -----------------------------------------------------------------------------
 # Structure

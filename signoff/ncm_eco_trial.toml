@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = "signoff/ncm_design.toml"
+design = "design.json"
 
 [files]
 synth = "build/synth/ncm.v"
@@ -29,3 +30,16 @@ reason = "a metal-only change rewires placed spare cells and reroutes the change
 [[rebuilt]]
 committed = "views/ncm.lef"
 built = "build/eco_trial/views/ncm.lef"
+
+# -----------------------------------------------------------------------------
+# Extra benches
+# -----------------------------------------------------------------------------
+
+# Each run walks all 16 entries as the last one written before three symbols.
+# The model stands in the bench's files because the extra bench gets only the
+# design's RTL and the macro model.
+[[extra_bench]]
+top = "ncm_restart_tb"
+files = ["model/ncm_model_pkg.sv", "tests/restart/ncm_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+last=step", "+last=cfg", "+last=other"]

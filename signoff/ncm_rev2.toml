@@ -1,0 +1,33 @@
+# =============================================================================
+# ncm_rev2.toml : sign-off of revision 2, a metal-only change
+# =============================================================================
+
+include = "signoff/ncm_design.toml"
+design = "build/rev2/design.json"
+
+[files]
+synth = "build/rev2/synth/ncm.v"
+def = "build/eco_rev2/5_finish.def"
+gds = "build/eco_rev2/5_finish.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+
+# The start is the routed layout of release 1.2, which the metal-only stage
+# holds to its committed SHA-1 before it copies it here.
+[frozen]
+start = "build/eco_rev2/start.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+reason = "revision 2 is built in metal on placed spare cells, and renamed spares keep master and place"
+
+# -----------------------------------------------------------------------------
+# Extra benches
+# -----------------------------------------------------------------------------
+
+# The restart bench of revision 1 with the patched model
+[[extra_bench]]
+top = "ncm_restart_tb"
+files = ["build/rev2/src/model/ncm_model_pkg.sv", "build/rev2/src/tests/restart/ncm_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+last=step", "+last=cfg", "+last=other"]
