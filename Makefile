@@ -146,22 +146,28 @@ limits: finish
 
 # A change list eco/NAME.changes made on the routed block with spares alone,
 # in build/eco_NAME: database, DEF, netlist, SPEF, GDS and views. The routed
-# DEF that it starts from is copied beside it for sign-off's frozen check.
+# DEF and netlist that it starts from are copied beside it for sign-off's
+# frozen check. A change belongs on the released layout, and the placer and
+# router results follow the thread count, which no stamp holds, so a start
+# whose SHA-1 differs from eco/start.sha1 (release 1.2) stops the stage.
 ECO_NAME    ?= trial
 ECO_DIR      = build/eco_$(ECO_NAME)
 ECO_CHANGES  = eco/$(ECO_NAME).changes
-METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(ECO_CHANGES) \
+METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.v $(ECO_CHANGES) eco/start.sha1 \
 	constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
 ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
 
-metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && \
+metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
+	( cd $(ECO_DIR) && sha1sum start.def start.v > start.sha1 ) && \
+	{ cmp -s $(ECO_DIR)/start.sha1 eco/start.sha1 || { echo "metal-eco: the start is not the released layout" >&2; \
+	    diff eco/start.sha1 $(ECO_DIR)/start.sha1 >&2; exit 1; }; } && \
 	$(call layout_env,$(ECO_DIR)) START_DB=$(PNR_DIR)/5_finish.odb START_SPEF=$(PNR_DIR)/5_finish.spef CHANGES=$(ECO_CHANGES) \
 	    $(PNR_CMD) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_DIR)/metal_eco.log; exit 1; }; \
 	$(call gds_merge,$(ECO_DIR))
 
 metal-eco: finish
-	$(call restage,metal-eco-$(ECO_NAME),$(METAL_ECO_INPUTS),$(addprefix $(ECO_DIR)/,start.def 5_finish.odb 5_finish.def 5_finish.v 5_finish.spef 5_finish.gds metal_eco.rpt),$(metal_eco_run))
+	$(call restage,metal-eco-$(ECO_NAME),$(METAL_ECO_INPUTS),$(addprefix $(ECO_DIR)/,start.def start.v start.sha1 5_finish.odb 5_finish.def 5_finish.v 5_finish.spef 5_finish.gds metal_eco.rpt),$(metal_eco_run))
 	cat $(ECO_DIR)/metal_eco.rpt
 
 metal-eco-views: metal-eco
