@@ -178,17 +178,31 @@ proc wire_length {net} {
 # Change list
 # -----------------------------------------------------------------------------
 
-# One line a change: the instance whose function the spares take over
+# A rebuild line names a cell whose function spares take over. The other
+# forms change function: take renames a named free spare, net makes a net,
+# connect and cut join and free pins, splice puts a scan flip-flop into a
+# chain ahead of a cell, and tieoff leaves a cell in place with its inputs
+# on the nearest tie net and its outputs open. They are applied in the order
+# of the list.
 set handle [open $changes]
 set plan {}
+set edits {}
 foreach line [split [read $handle] "\n"] {
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} {
         continue
     }
-    if {![regexp {^rebuild\s+(\S+)$} $line -> name]} {
+    set words [regexp -all -inline {\S+} $line]
+    set form [lindex $words 0]
+    set arity [dict create rebuild 2 take 3 net 2 connect 4 cut 3 splice 3 tieoff 2]
+    if {![dict exists $arity $form] || [llength $words] != [dict get $arity $form]} {
         error "cannot read the change '$line'"
     }
+    if {$form ne "rebuild"} {
+        lappend edits $words
+        continue
+    }
+    set name [lindex $words 1]
     set old [$block findInst $name]
     if {$old eq "NULL"} {
         error "no instance $name in the start database"
@@ -311,6 +325,222 @@ foreach change $plan {
     incr index
 }
 
+# -----------------------------------------------------------------------------
+# Changes of function
+# -----------------------------------------------------------------------------
+
+proc find_cell {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc find_pin {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+    }
+    return $iterm
+}
+
+proc touch {net} {
+    global touched
+    unlock $net
+    dict set touched [$net getName] $net
+}
+
+# The first output pin of a cell, and its net, made if the output is open
+proc output_net {inst} {
+    global block
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_out"]
+                $iterm connect $net
+            }
+            return [list $iterm $net]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc nearest_tie {inst} {
+    global tie_nets
+    set best ""
+    dict for {cluster net} $tie_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set span [distance $inst [$iterm getInst]]
+                if {$best eq "" || $span < [lindex $best 0]} {
+                    set best [list $span $net]
+                }
+            }
+        }
+    }
+    return [lindex $best 1]
+}
+
+set taken        [dict create]
+set new_nets     [dict create]
+set removed_nets {}
+set cut_inputs [dict create]
+# New nets first, so that a connect may name a net declared further down
+set edits [concat [lsearch -all -inline -index 0 $edits net] [lsearch -all -inline -not -index 0 $edits net]]
+foreach words $edits {
+    lassign $words form first second third
+    switch $form {
+        take {
+            set spare [find_cell $first]
+            set kind ""
+            regexp "^${spare_prefix}(c\\d+)_(\[a-z0-9\]+)_\\d+\$" $first -> cluster kind
+            if {$kind eq "" || ![dict exists $free_spares $kind] || [lsearch -exact [dict get $free_spares $kind] $spare] < 0} {
+                error "$first is not a free spare"
+            }
+            if {[$block findInst $second] ne "NULL"} {
+                error "an instance $second exists already"
+            }
+            dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $spare]
+            unlock $spare
+            set low [dict get $tie_nets $cluster]
+            touch $low
+            foreach iterm [$spare getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq $low} {
+                    $iterm disconnect
+                }
+            }
+            $spare rename $second
+            dict set taken $second [dict create spare $first master [[$spare getMaster] getName]]
+        }
+        net {
+            if {[$block findNet $first] ne "NULL"} {
+                error "a net $first exists already"
+            }
+            set net [odb::dbNet_create $block $first]
+            dict set new_nets $first $net
+            touch $net
+        }
+        connect {
+            set inst [find_cell $first]
+            set iterm [find_pin $inst $second]
+            set net [$block findNet $third]
+            if {$net eq "NULL"} {
+                error "no net $third; a new net needs a net line first"
+            }
+            if {[$iterm getNet] ne "NULL"} {
+                error "$first/$second is on [[$iterm getNet] getName]; cut it first"
+            }
+            unlock $inst
+            touch $net
+            $iterm connect $net
+            dict unset cut_inputs "$first/$second"
+        }
+        cut {
+            set inst [find_cell $first]
+            set iterm [find_pin $inst $second]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "$first/$second is not connected"
+            }
+            unlock $inst
+            touch $net
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                dict set cut_inputs "$first/$second" $iterm
+            }
+        }
+        splice {
+            set flop [find_cell $first]
+            set next [find_cell $second]
+            set flop_in [find_pin $flop SI]
+            set next_in [find_pin $next SI]
+            if {[$flop_in getNet] ne "NULL"} {
+                error "$first/SI is connected already"
+            }
+            set chain [$next_in getNet]
+            if {$chain eq "NULL"} {
+                error "$second/SI is not on a chain"
+            }
+            lassign [output_net $flop] flop_out flop_net
+            unlock $flop
+            unlock $next
+            touch $chain
+            touch $flop_net
+            $next_in disconnect
+            $flop_in connect $chain
+            $next_in connect $flop_net
+        }
+        tieoff {
+            set inst [find_cell $first]
+            set tie [nearest_tie $inst]
+            unlock $inst
+            touch $tie
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    touch $net
+                    $iterm disconnect
+                }
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie
+                    dict unset cut_inputs "$first/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+}
+
+# A net that the change leaves without pins goes
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict unset locked $net
+        odb::dbNet_destroy $net
+        dict unset touched $name
+        lappend removed_nets $name
+    }
+}
+
+# Every input of a taken spare and every cut input is on a net again, and
+# every new net has one driver and a load
+set open_pins [dict keys $cut_inputs]
+dict for {name record} $taken {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend open_pins "$name/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_pins] > 0} {
+    error "inputs left open: [join $open_pins { }]"
+}
+dict for {name net} $new_nets {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$drivers != 1 || $loads == 0} {
+        error "new net $name has $drivers drivers and $loads loads"
+    }
+}
+if {[llength $edits] > 0} {
+    puts "metal ECO: [llength $edits] edits, [dict size $taken] spares taken, [dict size $new_nets] new nets"
+}
+
 # Lengths before the touched wires go
 set length_before [dict create]
 dict for {name net} $touched {
@@ -401,6 +631,43 @@ foreach change $plan {
         $setup_before $setup_after $hold_before $hold_after]
     incr index
 }
+
+# Each taken spare: how far it reaches to the other pins of its nets, the
+# wire added on them, and the slack through its output
+if {[dict size $taken] > 0} {
+    puts $report ""
+    puts $report [format "%-40s %-22s %-26s %8s %8s %8s %8s" name master spare reach wire setup hold]
+    puts $report [format "%-40s %-22s %-26s %8s %8s %8s %8s" "" "" "" um um ps ps]
+}
+dict for {name record} $taken {
+    set inst [$block findInst $name]
+    set far 0
+    set added 0
+    set output ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set output [$net getName]
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                set far [expr {max($far, [distance $inst [$other getInst]])}]
+            }
+        }
+        set before [expr {[dict exists $length_before [$net getName]] ? [dict get $length_before [$net getName]] : 0}]
+        set added [expr {$added + [wire_length $net] - $before}]
+    }
+    lassign [change_slacks [list $output] ""] setup hold
+    puts $report [format "%-40s %-22s %-26s %8.1f %8.1f %8.1f %8.1f" $name [dict get $record master] \
+        [dict get $record spare] [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] $setup $hold]
+}
+puts $report ""
+puts $report "nets rerouted [dict size $touched]"
+puts $report "nets removed [llength $removed_nets] [join $removed_nets { }]"
+puts $report "spares taken [dict size $taken]"
 close $report
 
 set failures {}
