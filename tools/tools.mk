@@ -9,6 +9,9 @@ EQUIV   = tools/equiv.sh
 
 PNR_CMD = $(PNR) -exit -no_splash -threads $$THREADS
 
+# Sourced by the Liberty model sessions of the views and by their comparison
+VIEWS_HOOK = tools/views.tcl
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
