@@ -67,7 +67,7 @@ ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc 
 ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/eco.tcl
 FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
 VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
-	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
+	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x128.lef
@@ -90,12 +90,12 @@ gds_merge = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_
 # $(call views_run,DIR) writes the abstract, the timing views and their
 # checks from DIR/5_finish.odb
 views_run  = mkdir -p $(1)/views && for view in abstract SS TT FF; do \
-	    $(call layout_env,$(1)) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(1)/views/$$view.log 2>&1 || { tail -20 $(1)/views/$$view.log; exit 1; }; \
+	    $(call layout_env,$(1)) VIEWS_HOOK=$(VIEWS_HOOK) VIEW=$$view $(PNR_CMD) flow/views.tcl > $(1)/views/$$view.log 2>&1 || { tail -20 $(1)/views/$$view.log; exit 1; }; \
 	done && for mode in func shift; do for corner in SS TT FF; do \
 	    $(call layout_env,$(1)) MODE=$$mode CORNER=$$corner $(PNR_CMD) scripts/check_view_sdc.tcl > $(1)/views/check_$${mode}_$$corner.log 2>&1 \
 	        || { tail -20 $(1)/views/check_$${mode}_$$corner.log; exit 1; }; \
 	done; done && for corner in SS TT FF; do \
-	    $(call layout_env,$(1)) CORNER=$$corner $(PNR_CMD) scripts/compare_views.tcl > $(1)/views/compare_$$corner.log 2>&1 \
+	    $(call layout_env,$(1)) VIEWS_HOOK=$(VIEWS_HOOK) CORNER=$$corner $(PNR_CMD) scripts/compare_views.tcl > $(1)/views/compare_$$corner.log 2>&1 \
 	        || { tail -20 $(1)/views/compare_$$corner.log; exit 1; }; \
 	    tail -1 $(1)/views/compare_$$corner.log; \
 	done
@@ -156,7 +156,7 @@ ECO_CHANGES  = eco/$(ECO_NAME).changes
 METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.v $(ECO_CHANGES) eco/start.sha1 \
 	constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
 ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
-	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl
+	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
 	( cd $(ECO_DIR) && sha1sum start.def start.v > start.sha1 ) && \

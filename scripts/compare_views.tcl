@@ -210,7 +210,8 @@ set model [read_model $model_lib]
 # The constraints are those the model was written from, without driving
 # cells, so that both refer to the clock and data edges at the ports. Clock
 # uncertainty is the top level's and stays out of the model, so it is zero
-# here too.
+# here too. The block is timed with the router settings of the model
+# sessions, from the same hook.
 foreach lib [string map [list _SS_ _${corner}_] $liberty_files] {
     read_liberty $lib
 }
@@ -219,6 +220,7 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 source $platform_dir/setRC.tcl
 read_spef $spef
+source $::env(VIEWS_HOOK)
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
