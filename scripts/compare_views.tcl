@@ -316,11 +316,17 @@ foreach port $clock_ports {
 # own to them, while its setup and hold already hold the derated paths.
 # Clock to output is therefore compared with the derates taken off.
 unset_timing_derate
+
+# The model gives each output pin the capacitance of the block's own net to
+# the port, and a timer adds it to the external load, so the arcs are read
+# at that sum
 dict for {clock ports} $outputs {
     foreach port $ports {
+        set own_load [expr {[dict exists [lindex $model 1] $port capacitance] \
+            ? [dict get [lindex $model 1] $port capacitance] : 0.0}]
         set point [dict create \
             input_net_transition [get_property [get_ports $clock] slew_max_rise] \
-            total_output_net_capacitance [output_load $port]]
+            total_output_net_capacitance [expr {[output_load $port] + $own_load}]]
         lappend rows [list $port $clock "clock to out max" [output_figure $port $clock max] \
             [model_figure $model $port $clock rising_edge {cell_rise cell_fall} max late $point]]
         lappend rows [list $port $clock "clock to out min" [output_figure $port $clock min] \
