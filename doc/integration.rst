@@ -302,14 +302,13 @@ stay in the build folder.
    ===========================  ==============================================  =============================================
 
 The models were compared with the block's own timing at each corner (run
-014). The largest difference over the 48 figures of a corner is 20.3 ps at
-SS, 12.7 ps at TT and 9.0 ps at FF, all of it at ``est_tvalid``, whose
-paths end at clock-gate enables: there the models ask for more setup and
-hold than the block (up to 7.6 and 20.3 ps at SS), so they are the more
-pessimistic. Every other figure agrees within 1.1 ps. In release 1.1 the
-largest difference was 0.95 ps, and the cause at ``est_tvalid`` was not
-traced. A few figures of the SS comparison are listed below, block and
-model.
+016). The largest difference over the 48 figures of a corner is 0.72 ps at
+SS, 0.49 ps at TT and 0.43 ps at FF, and where the two differ the model is
+the more pessimistic. Both the models and the comparison time the inputs of
+a gate one by one, as sign-off does. The models of run 014 timed two inputs
+that carry one signal as switching together, and asked up to 7.6 ps more
+setup and 20.3 ps more hold at ``est_tvalid`` than the block needs. A few
+figures of the SS comparison are listed below, block and model.
 
 .. table:: Block timing against the SS model (ps, capacitance in fF)
 
@@ -324,12 +323,12 @@ model.
    haddr[0]        hclk   setup               107.47    107.47
    hwdata[0]       hclk   hold                -18.44    -18.44
    htrans[1]       hclk   setup               239.66    240.38
-   sym_tready      clk    clock to out max    656.75    656.65
-   est_tready      clk    clock to out min    459.13    458.15
-   rpt_tvalid      clk    clock to out max    704.36    704.73
-   rpt_tdata[0]    clk    clock to out min    438.72    438.22
-   hrdata[0]       hclk   clock to out max    213.08    212.60
-   hreadyout       hclk   clock to out min    228.96    228.23
+   sym_tready      clk    clock to out max    655.64    656.34
+   est_tready      clk    clock to out min    459.13    458.91
+   rpt_tvalid      clk    clock to out max    703.25    703.95
+   rpt_tdata[0]    clk    clock to out min    438.72    438.69
+   hrdata[0]       hclk   clock to out max    213.08    213.20
+   hreadyout       hclk   clock to out min    228.96    228.92
    clk             clk    capacitance         6.06      6.06
    hclk            hclk   capacitance         3.98      3.98
    ==============  =====  ==================  ========  ========
@@ -339,7 +338,16 @@ from the pin to the register plus its setup time, less the capture clock's
 insertion delay, and hold is the time the data must stay after the clock
 edge at the pin. Clock-to-output includes the insertion delay. The block's
 figures are timed on the routed block with its SPEF and the corner's
-Liberty, without clock uncertainty.
+Liberty, without clock uncertainty. The model's clock-to-output is read at
+the external load plus the capacitance that the model puts on the output
+pin, which is the block's own net to the port and which a timer adds to
+the load.
+
+The router times two inputs of a gate that carry one signal as switching
+together by default. Timed so at SS, the block's clock-to-output is up to
+4.5 ps later (``hreadyout`` and ``hresp``) and its setup and hold up to
+1.6 ps larger (AHB inputs) than the models give. A top level that is timed
+that way should leave this much margin on those pins.
 
 The timing-model writer leaves out exceptions with ``-to`` or ``-through``.
 The only one on a port is the bound of two ``hclk`` periods from ``hresetn``
