@@ -39,7 +39,7 @@ rev2_synth_run = $(SYNTH) tools/synth.tcl $(REV2_SYNTH) $(REV2_SYNTH)/files.f > 
 rev2-synth: rev2-sources
 	@mkdir -p $(REV2_SYNTH)
 	@python3 -c 'import json; print("\n".join(json.load(open("build/rev2/design.json"))["files"]))' > $(REV2_SYNTH)/files.f
-	$(call restage,rev2-synth,build/rev2/design.json $(REV2_SYNTH)/files.f $$(cat $(REV2_SYNTH)/files.f) constraints/func.sdc tools/synth.tcl,$(REV2_SYNTH)/ncm.v,$(rev2_synth_run))
+	$(call restage,rev2-synth,$(REV2_SYNTH)/files.f $$(cat $(REV2_SYNTH)/files.f) constraints/func.sdc tools/synth.tcl,$(REV2_SYNTH)/ncm.v,$(rev2_synth_run))
 
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -60,7 +60,7 @@ SIM_SEED    ?= 1
 DESIGN_JSON ?= design.json
 SIM_DIR     ?= build/sim
 
-sim: | build
+sim: cell-models | build
 	@mkdir -p $(SIM_DIR)
 	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); bench = design["bench"]; \
 	    files = design["files"] + bench["files"]; \
@@ -70,7 +70,7 @@ sim: | build
 	    open("$(SIM_DIR)/runs", "w").write("\n".join(bench["plusargs"]) + "\n")'
 	@failed=0; while read -r plusargs; do \
 	    echo "sim: $$plusargs"; \
-	    $(SIM) -f $(SIM_DIR)/files.f --top $$(cat $(SIM_DIR)/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
+	    $(SIM) -v $(CELL_MODELS) -f $(SIM_DIR)/files.f --top $$(cat $(SIM_DIR)/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
 	done < $(SIM_DIR)/runs; exit $$failed
 
 # -----------------------------------------------------------------------------
