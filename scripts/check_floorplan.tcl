@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match FILLER* [$master getName]]} {
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -342,7 +342,7 @@ foreach net [$block getNets] {
     } elseif {[$net getWire] ne "NULL"} {
         set decoder [odb::dbWireDecoder]
         $decoder begin [$net getWire]
-        while {[set op [$decoder next]] != 11} {
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
             set layer [$decoder getLayer]
             if {$layer ne "NULL" && [$layer getRoutingLevel] > $signal_top} {
                 incr high_wires
