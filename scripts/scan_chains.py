@@ -7,14 +7,15 @@ import argparse
 import re
 import sys
 
-REPORT = re.compile(r"^scan chain (\d+):\s+(\d+) flip-flops")
+# The place stage's log or the chain list of the views
+REPORT = re.compile(r"^(?:scan chain (\d+):\s+(\d+) flip-flops|chain (\d+) length (\d+) )")
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
 TIED_SCAN_IN = re.compile(r"\.SI\(spare_\w+_low\)")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Read the chain report of the place stage and check it against a netlist.")
-    parser.add_argument("log", help="log of the place stage")
+    parser.add_argument("log", help="log of the place stage, or a chain list")
     parser.add_argument("netlist", help="scan-inserted netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--output", required=True, help="file of plusargs for the testbench")
@@ -26,7 +27,8 @@ def main():
             for line in log:
                 match = REPORT.match(line)
                 if match:
-                    lengths[int(match.group(1))] = int(match.group(2))
+                    chain, length = [int(group) for group in match.groups() if group is not None]
+                    lengths[chain] = length
         with open(args.netlist) as netlist:
             instances = SCAN_FLOP.findall(netlist.read())
     except OSError as error:
