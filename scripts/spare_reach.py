@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--area-min", type=float, default=1.0)
     parser.add_argument("--area-max", type=float, default=3.0)
     parser.add_argument("--all-free", action="store_true")
+    parser.add_argument("--start", help="layout that placed the spares; a spare is then known by master and place")
     arguments = parser.parse_args()
 
     kinds, prefix, reach_max = read_settings(arguments.settings)
@@ -102,6 +103,20 @@ def main():
     failures = []
 
     spare_name = re.compile(rf"^{re.escape(prefix)}(c\d+)_([a-z0-9]+)_(\d+)$")
+
+    # After a change, a spare may carry the name of the function it took,
+    # and a replaced cell the name of a spare, so the start's spares are
+    # found again by master and place
+    spare_at = {}
+    if arguments.start:
+        start_units, start_components, _ = read_def(arguments.start)
+        if start_units != units:
+            sys.exit(f"spare_reach: {arguments.start} and {arguments.def_file} differ in units")
+        for name, component in start_components.items():
+            if spare_name.match(name) and component["x"] is not None:
+                spare_at[(component["master"], component["x"], component["y"])] = name
+        if not spare_at:
+            sys.exit(f"spare_reach: {arguments.start} has no spares")
     clusters = defaultdict(lambda: defaultdict(list))
     functional = []
     spare_area = 0.0
@@ -120,7 +135,11 @@ def main():
         left = component["x"] / units
         bottom = component["y"] / units
         box = (left, bottom, left + width, bottom + height)
-        match = spare_name.match(name)
+        if arguments.start:
+            start_name = spare_at.get((master, component["x"], component["y"]))
+            match = spare_name.match(start_name) if start_name else None
+        else:
+            match = spare_name.match(name)
         if match:
             cluster, kind, copy = match.groups()
             if kind not in kinds or master != kinds[kind][0]:
@@ -128,7 +147,7 @@ def main():
                 continue
             if component["status"] != "FIXED":
                 failures.append(f"spare {name} is not fixed")
-            clusters[cluster][kind].append((name, box))
+            clusters[cluster][kind].append((name, box, match.group(0)))
             spare_area += width * height
         else:
             functional.append((name, box))
@@ -139,14 +158,21 @@ def main():
     for net, pins in nets.items():
         for inst, pin in pins:
             pins_of[inst].append((pin, net))
+    # A used spare is renamed or off its tie net, and then drives a net
     used = []
+    used_by_cluster = defaultdict(list)
     for cluster, members in clusters.items():
         for kind, cells in members.items():
             if kind in ("tielo", "tiehi"):
                 continue
-            for name, box in cells:
-                if any(net != f"{prefix}{cluster}_low" for pin, net in pins_of.get(name, [])):
-                    used.append(name)
+            for name, box, start_name in cells:
+                tied = all(net == f"{prefix}{cluster}_low" for pin, net in pins_of.get(name, []))
+                if name == start_name and tied:
+                    continue
+                used.append(name)
+                used_by_cluster[cluster].append(f"{kind}={name}")
+                if tied or len(pins_of.get(name, [])) < 2:
+                    failures.append(f"spare {start_name} is renamed {name} but not connected")
     if arguments.all_free and used:
         failures.append(f"{len(used)} spares are connected to logic: {' '.join(sorted(used)[:5])}")
 
@@ -157,7 +183,7 @@ def main():
         if missing:
             failures.append(f"cluster {cluster} lacks {' '.join(missing)}")
             continue
-        boxes = [box for cells in members.values() for name, box in cells]
+        boxes = [box for cells in members.values() for name, box, start_name in cells]
         complete[cluster] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                              max(b[2] for b in boxes), max(b[3] for b in boxes))
     if not complete:
@@ -195,6 +221,8 @@ def main():
     print(f"spare area         {spare_area:8.1f} um2  {share:.2f}% of {cell_area:.1f} um2")
     print(f"cells checked      {len(functional):8d}")
     print(f"worst reach        {worst[0]:8.1f} um   {worst[1]} to cluster {worst[2]}")
+    for cluster in sorted(used_by_cluster):
+        print(f"used in {cluster}         {' '.join(sorted(used_by_cluster[cluster]))}")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"SPARE-REACH {'FAIL' if failures else 'PASS'}")
