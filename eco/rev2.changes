@@ -22,14 +22,14 @@
 # Cluster c31, beside the report FIFO head: a saturated beat 0 is taken
 # -----------------------------------------------------------------------------
 
-take spare_c31_nor2_0  rev2_head_saturated
-take spare_c31_inv_0   rev2_head_saturated_n
-take spare_c31_nor2_1  rev2_taken_saturated
-take spare_c31_nand2_0 rev2_report_saturated_n
-take spare_c31_inv_1   rev2_report_saturated
-take spare_c31_oai22_0 rev2_sat_event_next
-take spare_c31_nand2_1 rev2_sat_event_next_n
-take spare_c31_aoi21_0 rev2_sat_event_d
+take spare_c31_nor2_0  u_rev2_head_saturated
+take spare_c31_inv_0   u_rev2_head_saturated_n
+take spare_c31_nor2_1  u_rev2_taken_saturated
+take spare_c31_nand2_0 u_rev2_report_saturated_n
+take spare_c31_inv_1   u_rev2_report_saturated
+take spare_c31_oai22_0 u_rev2_sat_event_next
+take spare_c31_nand2_1 u_rev2_sat_event_next_n
+take spare_c31_aoi21_0 u_rev2_sat_event_d
 
 net rev2_head_saturated
 net rev2_head_saturated_n
@@ -41,49 +41,49 @@ net rev2_sat_event_next_n
 net rev2_sat_event_d
 
 # head_valid & rssi_sat & rpt_tready & ~tlast
-connect rev2_head_saturated A _09496_
-connect rev2_head_saturated B _00786_
-connect rev2_head_saturated Y rev2_head_saturated
-connect rev2_head_saturated_n A rev2_head_saturated
-connect rev2_head_saturated_n Y rev2_head_saturated_n
-connect rev2_taken_saturated A rev2_head_saturated_n
-connect rev2_taken_saturated B _11034_
-connect rev2_taken_saturated Y rev2_taken_saturated
-connect rev2_report_saturated_n A rev2_taken_saturated
-connect rev2_report_saturated_n B _09519_
-connect rev2_report_saturated_n Y rev2_report_saturated_n
-connect rev2_report_saturated A rev2_report_saturated_n
-connect rev2_report_saturated Y rev2_report_saturated
+connect u_rev2_head_saturated A _09496_
+connect u_rev2_head_saturated B _00786_
+connect u_rev2_head_saturated Y rev2_head_saturated
+connect u_rev2_head_saturated_n A rev2_head_saturated
+connect u_rev2_head_saturated_n Y rev2_head_saturated_n
+connect u_rev2_taken_saturated A rev2_head_saturated_n
+connect u_rev2_taken_saturated B _11034_
+connect u_rev2_taken_saturated Y rev2_taken_saturated
+connect u_rev2_report_saturated_n A rev2_taken_saturated
+connect u_rev2_report_saturated_n B _09519_
+connect u_rev2_report_saturated_n Y rev2_report_saturated_n
+connect u_rev2_report_saturated A rev2_report_saturated_n
+connect u_rev2_report_saturated Y rev2_report_saturated
 
 # report_saturated ? ~(next sat_clear) : sat_event
-connect rev2_sat_event_next A1 rev2_report_saturated_n
-connect rev2_sat_event_next A2 rev2_sat_clear_next
-connect rev2_sat_event_next B1 rev2_report_saturated
-connect rev2_sat_event_next B2 rev2_sat_event_n
-connect rev2_sat_event_next Y rev2_sat_event_next
+connect u_rev2_sat_event_next A1 rev2_report_saturated_n
+connect u_rev2_sat_event_next A2 rev2_sat_clear_next
+connect u_rev2_sat_event_next B1 rev2_report_saturated
+connect u_rev2_sat_event_next B2 rev2_sat_event_n
+connect u_rev2_sat_event_next Y rev2_sat_event_next
 
 # rst_sync_n & next state, a NAND2 as inverter and an AOI21 with its AND
 # inputs joined
-connect rev2_sat_event_next_n A rev2_sat_event_next
-connect rev2_sat_event_next_n B rev2_sat_event_next
-connect rev2_sat_event_next_n Y rev2_sat_event_next_n
-connect rev2_sat_event_d A1 rev2_sat_event_next_n
-connect rev2_sat_event_d A2 rev2_sat_event_next_n
-connect rev2_sat_event_d B net4168
-connect rev2_sat_event_d Y rev2_sat_event_d
+connect u_rev2_sat_event_next_n A rev2_sat_event_next
+connect u_rev2_sat_event_next_n B rev2_sat_event_next
+connect u_rev2_sat_event_next_n Y rev2_sat_event_next_n
+connect u_rev2_sat_event_d A1 rev2_sat_event_next_n
+connect u_rev2_sat_event_d A2 rev2_sat_event_next_n
+connect u_rev2_sat_event_d B net4168
+connect u_rev2_sat_event_d Y rev2_sat_event_d
 
 # -----------------------------------------------------------------------------
 # Cluster c25, north-west of the register unit: clear strobe and sat_clear
 # -----------------------------------------------------------------------------
 
-take spare_c25_nor2_0  rev2_status_access
-take spare_c25_nor2_1  rev2_write_bit2
-take spare_c25_nand2_0 rev2_sat_wipe_n
-take spare_c25_inv_0   rev2_sat_wipe
-take spare_c25_oai22_0 rev2_sat_clear_next
-take spare_c25_nand2_1 rev2_read_sat_n
-take spare_c25_inv_1   rev2_sat_clear_next_n
-take spare_c25_aoi21_0 rev2_sat_clear_d
+take spare_c25_nor2_0  u_rev2_status_access
+take spare_c25_nor2_1  u_rev2_write_bit2
+take spare_c25_nand2_0 u_rev2_sat_wipe_n
+take spare_c25_inv_0   u_rev2_sat_wipe
+take spare_c25_oai22_0 u_rev2_sat_clear_next
+take spare_c25_nand2_1 u_rev2_read_sat_n
+take spare_c25_inv_1   u_rev2_sat_clear_next_n
+take spare_c25_aoi21_0 u_rev2_sat_clear_d
 
 net rev2_status_access
 net rev2_write_bit2
@@ -95,54 +95,54 @@ net rev2_sat_clear_next_n
 net rev2_sat_clear_d
 
 # access & (bridge_addr == STATUS)
-connect rev2_status_access A net981
-connect rev2_status_access B _11756_
-connect rev2_status_access Y rev2_status_access
+connect u_rev2_status_access A net981
+connect u_rev2_status_access B _11756_
+connect u_rev2_status_access Y rev2_status_access
 
 # bridge_write & bridge_wdata[2]
-connect rev2_write_bit2 A _09415_
-connect rev2_write_bit2 B _00705_
-connect rev2_write_bit2 Y rev2_write_bit2
+connect u_rev2_write_bit2 A _09415_
+connect u_rev2_write_bit2 B _00705_
+connect u_rev2_write_bit2 Y rev2_write_bit2
 
 # sat_wipe and its complement
-connect rev2_sat_wipe_n A rev2_status_access
-connect rev2_sat_wipe_n B rev2_write_bit2
-connect rev2_sat_wipe_n Y rev2_sat_wipe_n
-connect rev2_sat_wipe A rev2_sat_wipe_n
-connect rev2_sat_wipe Y rev2_sat_wipe
+connect u_rev2_sat_wipe_n A rev2_status_access
+connect u_rev2_sat_wipe_n B rev2_write_bit2
+connect u_rev2_sat_wipe_n Y rev2_sat_wipe_n
+connect u_rev2_sat_wipe A rev2_sat_wipe_n
+connect u_rev2_sat_wipe Y rev2_sat_wipe
 
 # sat_wipe ? sat_event : sat_clear
-connect rev2_sat_clear_next A1 rev2_sat_wipe_n
-connect rev2_sat_clear_next A2 rev2_sat_event_n
-connect rev2_sat_clear_next B1 rev2_sat_wipe
-connect rev2_sat_clear_next B2 rev2_sat_clear_n
-connect rev2_sat_clear_next Y rev2_sat_clear_next
+connect u_rev2_sat_clear_next A1 rev2_sat_wipe_n
+connect u_rev2_sat_clear_next A2 rev2_sat_event_n
+connect u_rev2_sat_clear_next B1 rev2_sat_wipe
+connect u_rev2_sat_clear_next B2 rev2_sat_clear_n
+connect u_rev2_sat_clear_next Y rev2_sat_clear_next
 
 # ~(access & (bridge_addr == STATUS) & STATUS.SAT)
-connect rev2_read_sat_n A rev2_status_access
-connect rev2_read_sat_n B rev2_status_sat
-connect rev2_read_sat_n Y rev2_read_sat_n
+connect u_rev2_read_sat_n A rev2_status_access
+connect u_rev2_read_sat_n B rev2_status_sat
+connect u_rev2_read_sat_n Y rev2_read_sat_n
 
 # rst_sync_n & next state
-connect rev2_sat_clear_next_n A rev2_sat_clear_next
-connect rev2_sat_clear_next_n Y rev2_sat_clear_next_n
-connect rev2_sat_clear_d A1 rev2_sat_clear_next_n
-connect rev2_sat_clear_d A2 rev2_sat_clear_next_n
-connect rev2_sat_clear_d B net4168
-connect rev2_sat_clear_d Y rev2_sat_clear_d
+connect u_rev2_sat_clear_next_n A rev2_sat_clear_next
+connect u_rev2_sat_clear_next_n Y rev2_sat_clear_next_n
+connect u_rev2_sat_clear_d A1 rev2_sat_clear_next_n
+connect u_rev2_sat_clear_d A2 rev2_sat_clear_next_n
+connect u_rev2_sat_clear_d B net4168
+connect u_rev2_sat_clear_d Y rev2_sat_clear_d
 
 # -----------------------------------------------------------------------------
 # Cluster c20, beside the read data registers: registers and read data
 # -----------------------------------------------------------------------------
 
-take spare_c20_xor2_0  rev2_status_sat
-take spare_c20_aoi21_0 rev2_id_access
-take spare_c20_inv_0   rev2_rdata0_n
-take spare_c20_nor2_0  rev2_rdata0_d
-take spare_c20_nor2_1  rev2_rdata1_n
-take spare_c20_inv_1   rev2_rdata1_d
-take spare_c20_oai22_0 rev2_rdata2_early_n
-take spare_c20_nand2_0 rev2_rdata2_early
+take spare_c20_xor2_0  u_rev2_status_sat
+take spare_c20_aoi21_0 u_rev2_id_access
+take spare_c20_inv_0   u_rev2_rdata0_n
+take spare_c20_nor2_0  u_rev2_rdata0_d
+take spare_c20_nor2_1  u_rev2_rdata1_n
+take spare_c20_inv_1   u_rev2_rdata1_d
+take spare_c20_oai22_0 u_rev2_rdata2_early_n
+take spare_c20_nand2_0 u_rev2_rdata2_early
 take spare_c20_sdff_1  u_regs.sat_event$_DFFE_PP_
 take spare_c20_sdff_0  u_regs.sat_clear$_DFFE_PP_
 
@@ -171,32 +171,32 @@ splice u_regs.sat_clear$_DFFE_PP_ u_regs.bridge_rdata[0]$_DFFE_PP_
 splice u_regs.sat_event$_DFFE_PP_ u_regs.sat_clear$_DFFE_PP_
 
 # STATUS.SAT
-connect rev2_status_sat A rev2_sat_event_n
-connect rev2_status_sat B rev2_sat_clear_n
-connect rev2_status_sat Y rev2_status_sat
+connect u_rev2_status_sat A rev2_sat_event_n
+connect u_rev2_status_sat B rev2_sat_clear_n
+connect u_rev2_status_sat Y rev2_status_sat
 
 # access & (bridge_addr == ID), an AOI21 with its AND inputs joined
-connect rev2_id_access A1 _11765_
-connect rev2_id_access A2 _11765_
-connect rev2_id_access B net981
-connect rev2_id_access Y rev2_id_access
+connect u_rev2_id_access A1 _11765_
+connect u_rev2_id_access A2 _11765_
+connect u_rev2_id_access B net981
+connect u_rev2_id_access Y rev2_id_access
 
 # ID bit 0 falls to 0
 cut u_regs.bridge_rdata[0]$_DFFE_PP_ D
-connect rev2_rdata0_n A _11770_
-connect rev2_rdata0_n Y rev2_rdata0_n
-connect rev2_rdata0_d A rev2_rdata0_n
-connect rev2_rdata0_d B rev2_id_access
-connect rev2_rdata0_d Y rev2_rdata0_d
+connect u_rev2_rdata0_n A _11770_
+connect u_rev2_rdata0_n Y rev2_rdata0_n
+connect u_rev2_rdata0_d A rev2_rdata0_n
+connect u_rev2_rdata0_d B rev2_id_access
+connect u_rev2_rdata0_d Y rev2_rdata0_d
 connect u_regs.bridge_rdata[0]$_DFFE_PP_ D rev2_rdata0_d
 
 # ID bit 1 rises to 1
 cut u_regs.bridge_rdata[1]$_DFFE_PP_ D
-connect rev2_rdata1_n A _11824_
-connect rev2_rdata1_n B rev2_id_access
-connect rev2_rdata1_n Y rev2_rdata1_n
-connect rev2_rdata1_d A rev2_rdata1_n
-connect rev2_rdata1_d Y rev2_rdata1_d
+connect u_rev2_rdata1_n A _11824_
+connect u_rev2_rdata1_n B rev2_id_access
+connect u_rev2_rdata1_n Y rev2_rdata1_n
+connect u_rev2_rdata1_d A rev2_rdata1_n
+connect u_rev2_rdata1_d Y rev2_rdata1_d
 connect u_regs.bridge_rdata[1]$_DFFE_PP_ D rev2_rdata1_d
 
 # STATUS bit 2 reads SAT. The late read term on _45877_/B keeps its path
@@ -204,14 +204,14 @@ connect u_regs.bridge_rdata[1]$_DFFE_PP_ D rev2_rdata1_d
 # early inputs: _45877_ becomes ~(B & (A1 | A2) & read_sat_n), with both of
 # its A inputs on the early product, an OAI22 with its second pair joined
 # and a NAND2 as inverter.
-connect rev2_rdata2_early_n A1 _00035_
-connect rev2_rdata2_early_n A2 _11713_
-connect rev2_rdata2_early_n B1 rev2_read_sat_n
-connect rev2_rdata2_early_n B2 rev2_read_sat_n
-connect rev2_rdata2_early_n Y rev2_rdata2_early_n
-connect rev2_rdata2_early A rev2_rdata2_early_n
-connect rev2_rdata2_early B rev2_rdata2_early_n
-connect rev2_rdata2_early Y rev2_rdata2_early
+connect u_rev2_rdata2_early_n A1 _00035_
+connect u_rev2_rdata2_early_n A2 _11713_
+connect u_rev2_rdata2_early_n B1 rev2_read_sat_n
+connect u_rev2_rdata2_early_n B2 rev2_read_sat_n
+connect u_rev2_rdata2_early_n Y rev2_rdata2_early_n
+connect u_rev2_rdata2_early A rev2_rdata2_early_n
+connect u_rev2_rdata2_early B rev2_rdata2_early_n
+connect u_rev2_rdata2_early Y rev2_rdata2_early
 cut _45877_ A1
 cut _45877_ A2
 connect _45877_ A1 rev2_rdata2_early

@@ -403,6 +403,11 @@ foreach words $edits {
             if {[$block findInst $second] ne "NULL"} {
                 error "an instance $second exists already"
             }
+            # Extraction names a net's nodes after the net, so a cell that
+            # shares a net's name leaves that net without parasitics
+            if {[$block findNet $second] ne "NULL"} {
+                error "$second is the name of a net"
+            }
             dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $spare]
             unlock $spare
             set low [dict get $tie_nets $cluster]
