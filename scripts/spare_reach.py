@@ -189,21 +189,32 @@ def main():
     if not complete:
         failures.append("no complete spare cluster")
 
-    # Reach: Manhattan distance from a cell's centre to the nearest cluster box
+    # Reach: Manhattan distance from a cell's centre to the nearest cluster
+    # box, and for the record to the nearest cluster that no change has used
+    def nearest(x, y, boxes):
+        best = (float("inf"), None)
+        for cluster, (left, bottom, right, top) in boxes.items():
+            distance = max(left - x, 0, x - right) + max(bottom - y, 0, y - top)
+            if distance < best[0]:
+                best = (distance, cluster)
+        return best
+
+    unused = {cluster: box for cluster, box in complete.items() if cluster not in used_by_cluster}
     worst = (0.0, None, None)
+    worst_unused = (0.0, None, None)
     beyond = []
     for name, box in functional:
         x = (box[0] + box[2]) / 2
         y = (box[1] + box[3]) / 2
-        best = (float("inf"), None)
-        for cluster, (left, bottom, right, top) in complete.items():
-            distance = max(left - x, 0, x - right) + max(bottom - y, 0, y - top)
-            if distance < best[0]:
-                best = (distance, cluster)
+        best = nearest(x, y, complete)
         if best[0] > worst[0]:
             worst = (best[0], name, best[1])
         if best[0] > reach_max:
             beyond.append((best[0], name))
+        if used_by_cluster and unused:
+            best = nearest(x, y, unused)
+            if best[0] > worst_unused[0]:
+                worst_unused = (best[0], name, best[1])
     if beyond:
         beyond.sort(reverse=True)
         failures.append(f"{len(beyond)} cells lie over {reach_max:.0f} um from a complete cluster, "
@@ -221,6 +232,8 @@ def main():
     print(f"spare area         {spare_area:8.1f} um2  {share:.2f}% of {cell_area:.1f} um2")
     print(f"cells checked      {len(functional):8d}")
     print(f"worst reach        {worst[0]:8.1f} um   {worst[1]} to cluster {worst[2]}")
+    if used_by_cluster:
+        print(f"worst reach, unused {worst_unused[0]:8.1f} um   {worst_unused[1]} to cluster {worst_unused[2]}")
     for cluster in sorted(used_by_cluster):
         print(f"used in {cluster}         {' '.join(sorted(used_by_cluster[cluster]))}")
     for failure in failures:

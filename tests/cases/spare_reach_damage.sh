@@ -47,6 +47,12 @@ expect_fail kind_missing "cluster c20 lacks xor2" $work/kind_missing.def
 # Area bound below the spares' share
 expect_fail area_over_bound "spare area .* is outside" "$def" --area-max 1.0
 
+# A spare renamed as if a change took it, but left on its tie net: known
+# by master and place, it counts as used and fails as unconnected
+sed -e 's/\bspare_c20_xor2_0\b/u_taken_xor/g' "$def" > $work/renamed_open.def
+expect_fail renamed_spare_open "spare spare_c20_xor2_0 is renamed u_taken_xor but not connected" \
+    $work/renamed_open.def --start "$def"
+
 # Undamaged layout passes
 if scripts/spare_reach.py "$def" --lef $lefs > $work/undamaged.log; then
     echo "case undamaged: spare_reach passed"
