@@ -210,6 +210,39 @@ rev2-sim: rev2-sources
 	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(REV2_DIR)/design.json SIM_DIR=$(REV2_DIR)/sim
 
 # -----------------------------------------------------------------------------
+# Revision 2
+# -----------------------------------------------------------------------------
+
+# Revision 2 in metal on the spares of release 1.2's routed layout: the
+# patched RTL's synthesis for sign-off's equivalence, the change list
+# eco/rev2.changes, and the views of the changed block
+REV2_ECO = build/eco_rev2
+
+rev2: | build
+	$(MAKE) --no-print-directory rev2-synth
+	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=rev2
+
+# Sign-off of revision 2, then the project's own checks on it: floorplan and
+# scan targets on the routed layout, four-state reset of the patched RTL,
+# scan shift through the changed netlist along its own chain list, SLVT
+# share, spares known by master and place, and clock skew
+rev2-signoff: rev2
+	signoff run signoff/ncm_rev2.toml --out build/signoff/rev2 -j $(THREADS)
+	$(MAKE) --no-print-directory rev2-checks
+
+rev2-checks: | build
+	$(call layout_env,$(REV2_ECO)) DEF=$(REV2_ECO)/5_finish.def $(PNR_CMD) scripts/check_floorplan.tcl > $(REV2_ECO)/check_floorplan.log 2>&1 \
+	    || { tail -20 $(REV2_ECO)/check_floorplan.log; exit 1; }
+	tail -1 $(REV2_ECO)/check_floorplan.log
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(cat $(REV2_DIR)/synth/files.f)" RESET_X_DIR=$(REV2_DIR)/reset_x
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(REV2_ECO)/views/ncm.v SCAN_REPORT=$(REV2_ECO)/views/ncm_scan_chains.txt SCAN_DIR=$(REV2_DIR)/scan_shift
+	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(REV2_ECO)/5_finish.def
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(REV2_ECO)/5_finish.def SPARE_REACH_FLAGS="--start $(REV2_ECO)/start.def"
+	$(call layout_env,$(REV2_ECO)) DEF=$(REV2_ECO)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl > $(REV2_ECO)/clock_skew.log 2>&1 \
+	    || { tail -20 $(REV2_ECO)/clock_skew.log; exit 1; }
+	tail -1 $(REV2_ECO)/clock_skew.log
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -244,6 +277,7 @@ signoff: finish views limits | build
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(PNR_DIR)/5_finish.def SPARE_REACH_FLAGS=--all-free
 	$(MAKE) --no-print-directory reports
+	$(MAKE) --no-print-directory rev2-signoff
 
 # -----------------------------------------------------------------------------
 # Reports on the routed block
@@ -364,4 +398,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean
