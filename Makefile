@@ -222,6 +222,14 @@ rev2: | build
 	$(MAKE) --no-print-directory rev2-synth
 	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=rev2
 
+# Revision 2's own text views: the Liberty models and the chain list. Its
+# abstract and SDC equal those of release 1.2, and sign-off holds them so.
+REV2_VIEW_TEXT = ncm_SS.lib ncm_TT.lib ncm_FF.lib ncm_scan_chains.txt
+
+rev2-views-update: rev2
+	mkdir -p views/rev2
+	cp $(addprefix $(REV2_ECO)/views/,$(REV2_VIEW_TEXT)) views/rev2/
+
 # Sign-off of revision 2, then the project's own checks on it: floorplan and
 # scan targets on the routed layout, four-state reset of the patched RTL,
 # scan shift through the changed netlist along its own chain list, SLVT
@@ -398,4 +406,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean

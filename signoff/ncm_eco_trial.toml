@@ -28,6 +28,10 @@ reason = "a metal-only change rewires placed spare cells and reroutes the change
 # -----------------------------------------------------------------------------
 
 [[rebuilt]]
+committed = "eco/start.sha1"
+built = "build/eco_trial/start.sha1"
+
+[[rebuilt]]
 committed = "views/ncm.lef"
 built = "build/eco_trial/views/ncm.lef"
 

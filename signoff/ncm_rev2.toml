@@ -31,3 +31,31 @@ top = "ncm_restart_tb"
 files = ["build/rev2/src/model/ncm_model_pkg.sv", "build/rev2/src/tests/restart/ncm_restart_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+last=step", "+last=cfg", "+last=other"]
+
+# -----------------------------------------------------------------------------
+# Start and hand-off views
+# -----------------------------------------------------------------------------
+
+# The start is release 1.2's routed DEF and netlist, whose SHA-1 the stage
+# writes beside them
+[[rebuilt]]
+committed = "eco/start.sha1"
+built = "build/eco_rev2/start.sha1"
+
+# Footprint and constraints as released
+[[rebuilt]]
+committed = "views/ncm.lef"
+built = "build/eco_rev2/views/ncm.lef"
+
+[[rebuilt]]
+committed = "views/ncm_*.sdc"
+built = "build/eco_rev2/views/ncm_*.sdc"
+
+# Timing models and chain list of revision 2
+[[rebuilt]]
+committed = "views/rev2/ncm_*.lib"
+built = "build/eco_rev2/views/ncm_*.lib"
+
+[[rebuilt]]
+committed = "views/rev2/ncm_scan_chains.txt"
+built = "build/eco_rev2/views/ncm_scan_chains.txt"
