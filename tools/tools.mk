@@ -59,15 +59,19 @@ equiv: synth
 SIM_SEED    ?= 1
 DESIGN_JSON ?= design.json
 SIM_DIR     ?= build/sim
+# A pattern that picks some of the runs, such as "saturation|ahb"
+SIM_ONLY    ?=
 
 sim: cell-models | build
 	@mkdir -p $(SIM_DIR)
-	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); bench = design["bench"]; \
+	@python3 -c 'import json, re, sys; design = json.load(open("$(DESIGN_JSON)")); bench = design["bench"]; \
 	    files = design["files"] + bench["files"]; \
 	    files += [m for m in ["tb/fakeram_256x128.sv"] if m not in files]; \
 	    open("$(SIM_DIR)/files.f", "w").write("\n".join(files) + "\n"); \
 	    open("$(SIM_DIR)/top", "w").write(bench["top"]); \
-	    open("$(SIM_DIR)/runs", "w").write("\n".join(bench["plusargs"]) + "\n")'
+	    runs = [run for run in bench["plusargs"] if re.search(r"$(SIM_ONLY)", run)]; \
+	    runs or sys.exit("sim: no run matches $(SIM_ONLY)"); \
+	    open("$(SIM_DIR)/runs", "w").write("\n".join(runs) + "\n")'
 	@failed=0; while read -r plusargs; do \
 	    echo "sim: $$plusargs"; \
 	    $(SIM) -v $(CELL_MODELS) -f $(SIM_DIR)/files.f --top $$(cat $(SIM_DIR)/top) --seed $(SIM_SEED) $$plusargs || failed=1; \
