@@ -391,7 +391,7 @@ spare-reach: place
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift
+CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.
