@@ -397,8 +397,59 @@ the cell's pins to them, ties the old cell's inputs and leaves its outputs
 open, routes the changed nets again and writes the database, DEF, netlist,
 SPEF, GDS and (``make metal-eco-views``) the abstract and timing views in
 ``build/eco_NAME``. A change of function starts from the netlist of the
-new RTL, whose changed cells are listed by hand. Each fix gets a sign-off
+new RTL, and its change list takes named spares under new names, makes nets,
+connects and cuts pins, splices flip-flops into chains and ties off cells
+(specification, Section 10.10). After a change, a used spare carries the
+name of its new function, and the spare check finds spares by master and
+place against the released layout. Each fix gets a sign-off
 configuration like ``signoff/ncm_eco_trial.toml``, whose frozen table holds
 the cells, their places, the pins and the outline to the routed block that
 the fix began from. Only the metal and via masks then change.
 
+10 Revisions
+============
+
+Two revisions of the block share one footprint, one pin order and one set
+of constraints. Revision 2 is built in metal and vias on the spares of
+release 1.2 (specification, Section 10.11), so its base layers equal
+revision 1's and only the masks above them differ. Firmware tells the
+revisions apart by the low byte of ``ID``.
+
+.. table:: Registers that differ between the revisions
+
+   ============  ====  ==================  ==============================================
+   Register      Bits  Revision 1          Revision 2
+   ============  ====  ==================  ==============================================
+   ``ID``        31:0  0x4E434D01          0x4E434D02
+   ``STATUS``    2     reads 0, writes     ``SAT``: set when beat 0 of a report with
+                       have no effect      ``rssi_sat`` high is taken on the report
+                                           stream, cleared by a write of 1; ``rst_n``
+                                           clears it and ``hresetn`` alone leaves it
+   ============  ====  ==================  ==============================================
+
+Firmware that reads ``ID`` once after ``hresetn`` and uses ``STATUS.SAT``
+only where the low byte is 2 or more runs on both revisions. A driver that
+counts saturated reports from the stream itself, as revision 1 requires,
+needs no change.
+
+The views that belong to each revision are listed below. Views that the
+revisions share are one file, and sign-off holds each revision's built view
+equal to it.
+
+.. table:: Views by revision
+
+   ===========================  ===============================  ===============================
+   View                         Revision 1 (release 1.2)          Revision 2
+   ===========================  ===============================  ===============================
+   Abstract                     ``views/ncm.lef``                 ``views/ncm.lef``
+   SDC, both modes              ``views/ncm_func.sdc``,           ``views/ncm_func.sdc``,
+                                ``views/ncm_shift.sdc``           ``views/ncm_shift.sdc``
+   Timing models                ``views/ncm_SS.lib``,             ``views/rev2/ncm_SS.lib``,
+                                ``ncm_TT.lib``, ``ncm_FF.lib``    ``ncm_TT.lib``, ``ncm_FF.lib``
+   Chain list                   ``views/ncm_scan_chains.txt``     ``views/rev2/ncm_scan_chains.txt``
+   GDS, netlist, SPEF           ``build/pnr`` (``make views``)    ``build/eco_rev2`` (``make rev2``)
+   ===========================  ===============================  ===============================
+
+Chain 6 of revision 2 holds 1,349 flip-flops against 1,347, since the two
+``SAT`` registers join it ahead of ``bridge_rdata[0]``. A tester's scan
+patterns therefore differ between the revisions.

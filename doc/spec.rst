@@ -928,15 +928,85 @@ timing views. No cell is added, moved, resized or swapped in Vt.
    ICG                     icg
    ======================  ===========
 
+A change of function takes named spares and rewires them, with the forms
+listed below. Nets are made first, and the other lines apply in the order of
+the list.
+
+.. table:: Change-list forms
+
+   =============================  ===================================================
+   Form                           Effect
+   =============================  ===================================================
+   ``rebuild CELL``               Spares take over the function of CELL (above)
+   ``take SPARE NAME``            The free spare SPARE is renamed NAME, and its
+                                  inputs leave the tie net
+   ``net NAME``                   A new net
+   ``connect CELL PIN NET``       The pin joins NET, which exists or is declared
+                                  by a net line. The pin must be open.
+   ``cut CELL PIN``               The pin leaves its net
+   ``splice FLOP CELL``           The scan flip-flop FLOP enters the chain ahead of
+                                  CELL: FLOP's SI takes CELL's scan-in net, and
+                                  CELL's SI moves to FLOP's output net
+   ``tieoff CELL``                CELL stays in place with its inputs on the nearest
+                                  tie net and its outputs open
+   =============================  ===================================================
+
+The stage stops on an input left open by a cut or a take, on a new net
+without exactly one driver and a load, and on a taken spare that shares the
+name of a net, since extraction names a net's nodes after the net. A net
+left without pins is removed.
+
+A change belongs on the released layout. Placement and routing results
+follow the thread count, which no content stamp holds, so the stage first
+compares the SHA-1 of the routed DEF and netlist that it starts from with
+``eco/start.sha1`` (release 1.2) and stops when they differ. The
+configuration holds the copy that the stage writes beside the change to the
+same file.
+
 The stage fails when the router leaves a violation, when setup slack at SS
 falls below 25 ps or when hold slack at FF falls below 8 ps. A change of
 function is written as a change list against the netlist of the new RTL,
-with the RTL change as a patch in ``eco/`` that is applied to a copy, so
-that the frozen RTL and scripts still rebuild the released database. Each
-change has a sign-off configuration of its own, whose frozen table starts
-from the routed DEF that the change began from and keeps its cells and
-their places (fill included), the pins, their order, the outline and the
-ports.
+with the RTL, model and testbench change as patches in ``eco/`` that make
+applies to copies, so that the frozen RTL and scripts still rebuild the
+released database. Each change has a sign-off configuration of its own,
+whose frozen table starts from the routed DEF that the change began from and
+keeps its cells and their places (fill included), the pins, their order, the
+outline and the ports. The spare check then knows spares by master and
+place, so that a renamed spare counts as a used spare of its cluster.
+
+10.11 Revision 2
+----------------
+
+Revision 2 adds ``STATUS.SAT`` and reads 0x4E434D02 at ``ID`` (interface,
+Section 3.3). The RTL patch builds ``SAT`` as ``FRAME`` and ``ALIGN`` are
+built, from an event register and a clear register, both on the free clock
+because the report FIFO runs outside ``pipe_en``. The change list
+``eco/rev2.changes`` was written by hand from the netlist of the patched RTL
+against the routed netlist of release 1.2. It takes 26 spares in the three
+clusters next to the register unit and the report FIFO head, as listed
+below.
+
+.. table:: Spares of revision 2
+
+   ========  ================================================================
+   Cluster   Function
+   ========  ================================================================
+   c31       Saturated beat 0 taken, from the FIFO head registers and
+             ``rpt_tready``; next state of ``sat_event`` with reset
+   c25       Clear strobe of a STATUS write with bit 2; next state of
+             ``sat_clear`` with reset; the STATUS read term
+   c20       ``sat_event`` and ``sat_clear``, ``SAT``, the ID decode, and
+             bits 0 to 2 of the read data
+   ========  ================================================================
+
+The two new registers take the patched RTL's register names, clock from the
+nearest leaves of the free clock, share the scan enable of the read-data
+registers and join chain 6 ahead of ``bridge_rdata[0]``, which grows from
+1,347 to 1,349 flip-flops. Bit 2 of the read data keeps its late read term
+on one gate: the read of ``SAT`` enters the early inputs of the existing
+last gate, which is rewired, because a gate on its output cost the crossing
+path 30 ps of its 35 ps slack. The abstract and the SDC of revision 2 equal
+those of release 1.2.
 
 11 Sizing
 ==========
