@@ -302,7 +302,7 @@ stay in the build folder.
    ===========================  ==============================================  =============================================
 
 The models were compared with the block's own timing at each corner (run
-016). The largest difference over the 48 figures of a corner is 0.72 ps at
+015). The largest difference over the 48 figures of a corner is 0.72 ps at
 SS, 0.49 ps at TT and 0.43 ps at FF, and where the two differ the model is
 the more pessimistic. Both the models and the comparison time the inputs of
 a gate one by one, as sign-off does. The models of run 014 timed two inputs

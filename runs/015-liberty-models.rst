@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 016-liberty-clock-gates.rst : Liberty models at the est_tvalid clock gates
+.. 015-liberty-models.rst : Liberty models with gate inputs timed one by one
 .. ===========================================================================
 
-==========================================
-016 Liberty models at clock-gate enables
-==========================================
+====================================================
+015 Liberty models with gate inputs timed one by one
+====================================================
 
 The Liberty models of release 1.2 (run 014) differed from the block's own
 timing by up to 20.25 ps at SS, 12.68 ps at TT and 8.97 ps at FF, all of it
