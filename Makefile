@@ -356,6 +356,16 @@ image-spares: finish
 	convert $(PNR_DIR)/5_finish_spares.png \( +clone -fx "(g>0.8 && r<0.25 && b<0.25)?1:0" -morphology Dilate Disk:4 \
 	    -fill '#00e000' -opaque white -transparent black \) -composite -resize 800x -colors 64 doc/spares.png
 
+# Revision 2's used spares (discs) and rerouted nets over the north-east of
+# the block, where the change lies
+image-rev2: rev2
+	@rm -f $(REV2_ECO)/5_finish_changed.png
+	QT_QPA_PLATFORM=offscreen CHANGED=$(REV2_ECO)/metal_eco_changed.txt DEF=$(REV2_ECO)/5_finish.def IMAGE=$(CURDIR)/$(REV2_ECO)/5_finish_changed.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(REV2_ECO)/5_finish_changed_image.log 2>&1 \
+	    || { tail -20 $(REV2_ECO)/5_finish_changed_image.log; exit 1; }
+	convert $(REV2_ECO)/5_finish_changed.png -gravity NorthEast -crop 30%x50%+0+0 +repage \( +clone -fx "(g>0.8 && r<0.25 && b<0.25)?1:0" \
+	    -morphology Dilate Disk:3 -fill '#00e000' -opaque white -transparent black \) -composite -resize 700x -colors 64 doc/rev2.png
+
 # -----------------------------------------------------------------------------
 # Project checks outside sign-off
 # -----------------------------------------------------------------------------
@@ -406,4 +416,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases
 
-.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean

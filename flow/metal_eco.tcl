@@ -671,6 +671,21 @@ dict for {name record} $taken {
 }
 puts $report ""
 puts $report "nets rerouted [dict size $touched]"
+
+# Used spares and rerouted nets, for the picture of the change
+set handle [open $build_dir/metal_eco_changed.txt w]
+foreach change $plan {
+    foreach name [dict get $change spare_names] {
+        puts $handle "cell $name"
+    }
+}
+foreach name [dict keys $taken] {
+    puts $handle "cell $name"
+}
+foreach name [lsort [dict keys $touched]] {
+    puts $handle "net $name"
+}
+close $handle
 puts $report "nets removed [llength $removed_nets] [join $removed_nets { }]"
 puts $report "spares taken [dict size $taken]"
 close $report
