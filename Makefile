@@ -242,7 +242,7 @@ rev2-checks: | build
 	$(call layout_env,$(REV2_ECO)) DEF=$(REV2_ECO)/5_finish.def $(PNR_CMD) scripts/check_floorplan.tcl > $(REV2_ECO)/check_floorplan.log 2>&1 \
 	    || { tail -20 $(REV2_ECO)/check_floorplan.log; exit 1; }
 	tail -1 $(REV2_ECO)/check_floorplan.log
-	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(cat $(REV2_DIR)/synth/files.f)" RESET_X_DIR=$(REV2_DIR)/reset_x
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(tr "\n" " " < $(REV2_DIR)/synth/files.f)" RESET_X_DIR=$(REV2_DIR)/reset_x
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(REV2_ECO)/views/ncm.v SCAN_REPORT=$(REV2_ECO)/views/ncm_scan_chains.txt SCAN_DIR=$(REV2_DIR)/scan_shift
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(REV2_ECO)/5_finish.def
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(REV2_ECO)/5_finish.def SPARE_REACH_FLAGS="--start $(REV2_ECO)/start.def"
