@@ -174,6 +174,27 @@ proc wire_length {net} {
     return [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
 }
 
+# Every step of a net's wire with its layer and point, to tell whether the
+# router changed it
+proc wire_steps {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        lappend steps $op [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lappend steps {*}[$decoder getPoint]
+        }
+    }
+    return $steps
+}
+
 # -----------------------------------------------------------------------------
 # Change list
 # -----------------------------------------------------------------------------
@@ -559,6 +580,15 @@ dict for {name net} $touched {
 }
 puts "metal ECO: [dict size $touched] nets to route"
 
+# Wires of the nets the change leaves alone, to find those that the router
+# moves beside the changed ones
+set wires_others [dict create]
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        dict set wires_others [$net getName] [wire_steps $net]
+    }
+}
+
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
@@ -579,6 +609,14 @@ if {$drc_count > 0} {
     puts "METAL ECO STOPPED: detailed routing leaves $drc_count violations"
     exit 1
 }
+
+set moved_nets {}
+dict for {name steps} $wires_others {
+    if {[wire_steps [$block findNet $name]] ne $steps} {
+        lappend moved_nets $name
+    }
+}
+puts "metal ECO: the router moved [llength $moved_nets] other nets: [join $moved_nets { }]"
 
 dict for {object flag} $locked {
     $object setDoNotTouch $flag
@@ -682,11 +720,12 @@ foreach change $plan {
 foreach name [dict keys $taken] {
     puts $handle "cell $name"
 }
-foreach name [lsort [dict keys $touched]] {
+foreach name [lsort [concat [dict keys $touched] $moved_nets]] {
     puts $handle "net $name"
 }
 close $handle
 puts $report "nets removed [llength $removed_nets] [join $removed_nets { }]"
+puts $report "nets moved beside them [llength $moved_nets] [join $moved_nets { }]"
 puts $report "spares taken [dict size $taken]"
 close $report
 

@@ -21,6 +21,35 @@ start = "build/eco_rev2/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 reason = "revision 2 is built in metal on placed spare cells, and renamed spares keep master and place"
 
+# The change list takes 26 spares under new names, so 26 names are added and
+# 26 removed, and no cell moves or changes size. It changes 47 nets, and the
+# router moves 3 more beside them (build/eco_rev2/metal_eco.rpt). Each
+# figure is held to exactly that count, so that a stray change fails.
+[[goal]]
+figure = "cells_added"
+min = 26
+max = 26
+
+[[goal]]
+figure = "cells_removed"
+min = 26
+max = 26
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 0
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 50
+max = 50
+
 # -----------------------------------------------------------------------------
 # Extra benches
 # -----------------------------------------------------------------------------
