@@ -982,7 +982,7 @@ Section 3.3). The RTL patch builds ``SAT`` as ``FRAME`` and ``ALIGN`` are
 built, from an event register and a clear register, both on the free clock
 because the report FIFO runs outside ``pipe_en``. The change list
 ``eco/rev2.changes`` was written by hand from the netlist of the patched RTL
-against the routed netlist of release 1.2. It takes 26 spares in the three
+against the routed netlist of release 1.2. It takes 27 spares in the three
 clusters next to the register unit and the report FIFO head, as listed
 below.
 
@@ -995,8 +995,8 @@ below.
              ``rpt_tready``; next state of ``sat_event`` with reset
    c25       Clear strobe of a STATUS write with bit 2; next state of
              ``sat_clear`` with reset; the STATUS read term
-   c20       ``sat_event`` and ``sat_clear``, ``SAT``, the ID decode, and
-             bits 0 to 2 of the read data
+   c20       ``sat_event`` and ``sat_clear``, ``SAT``, the ID decode,
+             bits 0 to 2 of the read data, and a buffer of ``~rpt_tready``
    ========  ================================================================
 
 The two new registers take the patched RTL's register names, clock from the
@@ -1005,8 +1005,10 @@ registers and join chain 6 ahead of ``bridge_rdata[0]``, which grows from
 1,347 to 1,349 flip-flops. Bit 2 of the read data keeps its late read term
 on one gate: the read of ``SAT`` enters the early inputs of the existing
 last gate, which is rewired, because a gate on its output cost the crossing
-path 30 ps of its 35 ps slack. The abstract and the SDC of revision 2 equal
-those of release 1.2.
+path 30 ps of its 35 ps slack. The inverted ``rpt_tready`` also feeds
+``pipe_en``, so the 30 um wire to c31 hangs on a spare buffer beside its
+inverter. The abstract and the SDC of revision 2 equal those of release
+1.2.
 
 11 Sizing
 ==========

@@ -47,7 +47,7 @@ connect u_rev2_head_saturated Y rev2_head_saturated
 connect u_rev2_head_saturated_n A rev2_head_saturated
 connect u_rev2_head_saturated_n Y rev2_head_saturated_n
 connect u_rev2_taken_saturated A rev2_head_saturated_n
-connect u_rev2_taken_saturated B _11034_
+connect u_rev2_taken_saturated B rev2_ready_n
 connect u_rev2_taken_saturated Y rev2_taken_saturated
 connect u_rev2_report_saturated_n A rev2_taken_saturated
 connect u_rev2_report_saturated_n B _09519_
@@ -71,6 +71,13 @@ connect u_rev2_sat_event_d A1 rev2_sat_event_next_n
 connect u_rev2_sat_event_d A2 rev2_sat_event_next_n
 connect u_rev2_sat_event_d B net4168
 connect u_rev2_sat_event_d Y rev2_sat_event_d
+
+# ~rpt_tready feeds pipe_en, so the long wire to c31 hangs on a spare
+# buffer next to its inverter rather than on the inverter itself
+take spare_c20_buf_0 u_rev2_ready_n
+net rev2_ready_n
+connect u_rev2_ready_n A _11034_
+connect u_rev2_ready_n Y rev2_ready_n
 
 # -----------------------------------------------------------------------------
 # Cluster c25, north-west of the register unit: clear strobe and sat_clear

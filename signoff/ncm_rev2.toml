@@ -21,19 +21,19 @@ start = "build/eco_rev2/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 reason = "revision 2 is built in metal on placed spare cells, and renamed spares keep master and place"
 
-# The change list takes 26 spares under new names, so 26 names are added and
-# 26 removed, and no cell moves or changes size. It changes 47 nets, and the
-# router moves 3 more beside them (build/eco_rev2/metal_eco.rpt). Each
-# figure is held to exactly that count, so that a stray change fails.
+# The change list takes 27 spares under new names, so 27 names are added and
+# 27 removed, and no cell moves or changes size. It changes 48 nets, and the
+# router moves none beside them (build/eco_rev2/metal_eco.rpt). Each figure
+# is held to exactly that count, so that a stray change fails.
 [[goal]]
 figure = "cells_added"
-min = 26
-max = 26
+min = 27
+max = 27
 
 [[goal]]
 figure = "cells_removed"
-min = 26
-max = 26
+min = 27
+max = 27
 
 [[goal]]
 figure = "cells_moved"
@@ -47,8 +47,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 50
-max = 50
+min = 48
+max = 48
 
 # -----------------------------------------------------------------------------
 # Extra benches
