@@ -357,14 +357,20 @@ image-spares: finish
 	    -fill '#00e000' -opaque white -transparent black \) -composite -resize 800x -colors 64 doc/spares.png
 
 # Revision 2's used spares (discs) and rerouted nets over the north-east of
-# the block, where the change lies
+# the block, where the change lies. The wires would hide the cells, so the
+# discs come from a second picture of the cells alone.
 image-rev2: rev2
-	@rm -f $(REV2_ECO)/5_finish_changed.png
-	QT_QPA_PLATFORM=offscreen CHANGED=$(REV2_ECO)/metal_eco_changed.txt DEF=$(REV2_ECO)/5_finish.def IMAGE=$(CURDIR)/$(REV2_ECO)/5_finish_changed.png \
-	    openroad -no_splash -exit scripts/layout_image.tcl > $(REV2_ECO)/5_finish_changed_image.log 2>&1 \
-	    || { tail -20 $(REV2_ECO)/5_finish_changed_image.log; exit 1; }
-	convert $(REV2_ECO)/5_finish_changed.png -gravity NorthEast -crop 30%x50%+0+0 +repage \( +clone -fx "(g>0.8 && r<0.25 && b<0.25)?1:0" \
-	    -morphology Dilate Disk:3 -fill '#00e000' -opaque white -transparent black \) -composite -resize 700x -colors 64 doc/rev2.png
+	@rm -f $(REV2_ECO)/5_finish_changed*.png
+	grep '^cell ' $(REV2_ECO)/metal_eco_changed.txt > $(REV2_ECO)/metal_eco_cells.txt
+	for picture in changed cells; do \
+	    list=$$( [ $$picture = changed ] && echo metal_eco_changed.txt || echo metal_eco_cells.txt ); \
+	    QT_QPA_PLATFORM=offscreen CHANGED=$(REV2_ECO)/$$list DEF=$(REV2_ECO)/5_finish.def IMAGE=$(CURDIR)/$(REV2_ECO)/5_finish_$$picture.png \
+	        openroad -no_splash -exit scripts/layout_image.tcl > $(REV2_ECO)/5_finish_$${picture}_image.log 2>&1 \
+	        || { tail -20 $(REV2_ECO)/5_finish_$${picture}_image.log; exit 1; }; \
+	done
+	convert $(REV2_ECO)/5_finish_changed.png \( $(REV2_ECO)/5_finish_cells.png -fx "(g>0.8 && r<0.25 && b<0.25)?1:0" \
+	    -morphology Dilate Disk:4 -fill '#00e000' -opaque white -transparent black \) -composite \
+	    -gravity NorthEast -crop 30%x50%+0+0 +repage -resize 700x -colors 64 doc/rev2.png
 
 # -----------------------------------------------------------------------------
 # Project checks outside sign-off
