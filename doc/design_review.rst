@@ -116,14 +116,14 @@ and the cover.
      - high
      - The start of a metal-only change is copied from the build that the change is made on. A clean build at another thread count gives another layout, and the frozen base layers compare it with itself and pass, while its metal no longer fits the released base layers.
      - The SHA-1 of release 1.2's routed DEF and netlist is committed (``eco/start.sha1``). The stage stops when the start differs, and the configuration holds the start's SHA-1 to the committed one.
-     - ``make rev2`` from a clean build (run 017). A build at 4 threads stops at the stage (run 017).
+     - ``make signoff`` from a clean clone, whose ``make rev2`` starts from a rebuild (run 017). Rebuilds at 2, 4 and 6 threads equalled the release and passed; a start that differs in one cell stops the stage and fails the rebuilt check (run 016).
    * - DR-15
      - medium
      - The stage reads only ``rebuild NAME`` of a cell in the released database, so no line can add the SAT registers or connect ``rpt_tready``, ``bridge_wdata[2]``, a clock leaf or a chain's SI to a spare.
      - Change-list forms take a named spare under a new name, make nets, connect and cut pins, splice a flip-flop into a chain and tie off a cell (specification, Section 10.10), under the same slack floors.
-     - Revision 2 with equivalence of the patched RTL against the changed netlist (run 017). The trial of release 1.2 run again (run 017).
+     - Revision 2, with sign-off's equivalence and RTL checks of the changed netlist against the patched RTL (runs 016, 017). The trial of release 1.2 run again with the extended stage (run 017).
    * - DR-16
      - medium
      - The spare check finds spares by name, so a cluster whose flip-flop takes the name of a new register counts as incomplete, and the frozen figures may count a renamed spare as a cell removed and one added.
      - Spares are known by master and place against the start layout, and a renamed spare counts as a used spare of its cluster. The frozen goals bound each figure at the count that the change list predicts.
-     - ``make spare-reach`` on the revision-2 DEF, its failing case in ``tests/cases``, and the goals of the revision-2 configuration (run 017).
+     - The spare check on the revision-2 DEF and its failing case in ``tests/cases`` (run 016). The goals of the revision-2 configuration, and a stray change that fails them (runs 016, 017).
