@@ -27,3 +27,17 @@ ncm_eco_trial,setup_slack_ns,0.030607
 ncm_eco_trial,synth_cells,41531
 ncm_eco_trial,timed_endpoints,51405
 ncm_eco_trial,wire_length_um,288366
+ncm_rev2,bench_symbol_cycles,1722
+ncm_rev2,cell_area_um2,6951.03
+ncm_rev2,core_area_um2,38070.9
+ncm_rev2,die_area_um2,38970.7
+ncm_rev2,excepted_endpoints,5758
+ncm_rev2,exceptions,16
+ncm_rev2,hold_slack_ns,0.010564
+ncm_rev2,max_delays_ns,18.388
+ncm_rev2,period_ns,0.888
+ncm_rev2,power_mw,72.4649
+ncm_rev2,setup_slack_ns,0.032922
+ncm_rev2,synth_cells,41551
+ncm_rev2,timed_endpoints,51415
+ncm_rev2,wire_length_um,288612
