@@ -640,11 +640,19 @@ write_spef $build_dir/5_finish.spef
 read_parasitics $build_dir/5_finish.spef
 report_slacks $scenes
 
+# A slack left at 1e30 has no timed path, as on a net that only crosses
+# from hclk under a maximum delay, which has no hold check
+proc slack_text {slack} {
+    return [expr {$slack >= 1e29 ? "none" : [format %.1f $slack]}]
+}
+
 set report [open $build_dir/metal_eco.rpt w]
-puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
-    # cell master spares distance wire setup0 setup1 hold0 hold1]
-puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
-    "" "" "" "" um um ps ps ps ps]
+if {[llength $plan] > 0} {
+    puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
+        # cell master spares distance wire setup0 setup1 hold0 hold1]
+    puts $report [format "%-4s %-44s %-20s %-34s %8s %8s %8s %8s %8s %8s" \
+        "" "" "" "" um um ps ps ps ps]
+}
 set index 0
 foreach change $plan {
     set spares [dict get $change spares]
@@ -667,11 +675,11 @@ foreach change $plan {
     }
     lassign [dict get $change before] setup_before hold_before
     lassign [change_slacks [dict get $change data_nets] [dict get $change gated_net]] setup_after hold_after
-    puts $report [format "%-4d %-44s %-20s %-34s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+    puts $report [format "%-4d %-44s %-20s %-34s %8.1f %8.1f %8s %8s %8s %8s" \
         $index [dict get $change name] [dict get $change master] \
         [join [dict get $change spare_names] +] \
         [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] \
-        $setup_before $setup_after $hold_before $hold_after]
+        [slack_text $setup_before] [slack_text $setup_after] [slack_text $hold_before] [slack_text $hold_after]]
     incr index
 }
 
@@ -704,8 +712,8 @@ dict for {name record} $taken {
         set added [expr {$added + [wire_length $net] - $before}]
     }
     lassign [change_slacks [list $output] ""] setup hold
-    puts $report [format "%-40s %-22s %-26s %8.1f %8.1f %8.1f %8.1f" $name [dict get $record master] \
-        [dict get $record spare] [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] $setup $hold]
+    puts $report [format "%-40s %-22s %-26s %8.1f %8.1f %8s %8s" $name [dict get $record master] \
+        [dict get $record spare] [ord::dbu_to_microns $far] [ord::dbu_to_microns $added] [slack_text $setup] [slack_text $hold]]
 }
 puts $report ""
 puts $report "nets rerouted [dict size $touched]"
