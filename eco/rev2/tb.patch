@@ -1,4 +1,4 @@
-Revision 2 testbench: model SAT from the report stream, and the saturation and satresets runs
+Revision 2 testbench: model SAT from the report stream, and the saturation and satresets runs (satresets ends with the searchmiss case)
 Applied by make to a copy of the released sources (patch -p1)
 
 diff -Naru a/design.json b/design.json
@@ -70,7 +70,7 @@ diff -Naru a/tb/ncm_tb.sv b/tb/ncm_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1836,6 +1851,433 @@
+@@ -1836,6 +1851,474 @@
    endtask
  
    // ==========================================================================
@@ -501,15 +501,60 @@ diff -Naru a/tb/ncm_tb.sv b/tb/ncm_tb.sv
 +  endtask
 +
 +  // ==========================================================================
++  // Test: searchmiss
++  // ==========================================================================
++
++  // Passes whose carrier matches entry 0 must still see its restart bit
++  task automatic expect_restart(logic [15:0] cells, string what);
++    if (restart_cells != cells)
++      fail($sformatf("%s: restart bit set for cells %b, expected %b", what, restart_cells, cells));
++    restart_cells = '0;
++  endtask
++
++  // A search that finds no entry ends the walk with entry 0 on the preload
++  // index. Entry 0 is written before each miss, so that a preload at the miss
++  // would take its restart flag before its own pass.
++  task automatic test_searchmiss();
++    initial_resets();
++    for (int c = 0; c < 3; c++) set_serving(c, pci_with_shift(c + 1));
++    regs.write_cell(0, 1'b1, 0, 2, pci_with_shift(4), rng.range(0, 65535));
++    regs.write_cell(1, 1'b1, 1, 2, pci_with_shift(5), rng.range(0, 65535));
++    gen.neighbor[0] = 3000.0;
++    gen.neighbor[1] = 3000.0;
++
++    // Miss after the last entry of a walk
++    restart_cells = '0;
++    gen.send_symbol(1, 0, 0);
++    wait_idle();
++    expect_restart(16'h0002, "carrier 1 walk");
++    gen.send_symbol(0, 0, 4);
++    wait_idle();
++    expect_restart(16'h0001, "carrier 0 after a miss behind entry 1");
++
++    // Miss at the first search of a symbol
++    regs.write(12'(ADDR_CELL_STEP), model.cell_step[0]);
++    gen.send_symbol(2, 1, 0);
++    wait_idle();
++    expect_restart(16'h0000, "carrier 2 without entries");
++    gen.send_symbol(0, 1, 4);
++    wait_idle();
++    expect_restart(16'h0001, "carrier 0 after an empty walk");
++  endtask
++
++  // ==========================================================================
    // Run control
    // ==========================================================================
  
-@@ -1876,6 +2318,8 @@
+@@ -1876,6 +2359,12 @@
        "fullscale":  test_fullscale();
        "phase":      test_phase();
        "ahb":        test_ahb();
 +      "saturation": test_saturation();
-+      "satresets":  test_satresets();
++      "satresets":  begin
++        test_satresets();
++        test_searchmiss();
++      end
++      "searchmiss": test_searchmiss();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
  
