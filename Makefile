@@ -401,13 +401,20 @@ SPARE_REACH_FLAGS ?=
 spare-reach: place
 	scripts/spare_reach.py $(SPARE_REACH_INPUT) --lef $(KIT_LEFS) $(SPARE_REACH_FLAGS)
 
-.PHONY: cell-models vt-mix spare-reach
+# Induction proof that mutant 14 of the mutation check, the divider's
+# step count compared with 17, changes no output while RSRP results reach
+# the divider at least 18 ticks apart
+mutant-proof: | build
+	tests/mutants/run_divider.sh > build/mutant_proof.log 2>&1 || { tail -20 build/mutant_proof.log; exit 1; }
+	grep -E 'DONE|successful proof' build/mutant_proof.log
+
+.PHONY: cell-models vt-mix spare-reach mutant-proof
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim
+CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.
@@ -420,6 +427,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases
+	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log
 
 .PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean
