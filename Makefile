@@ -408,7 +408,13 @@ mutant-proof: | build
 	tests/mutants/run_divider.sh > build/mutant_proof.log 2>&1 || { tail -20 build/mutant_proof.log; exit 1; }
 	grep -E 'DONE|successful proof' build/mutant_proof.log
 
-.PHONY: cell-models vt-mix spare-reach mutant-proof
+# Proof attempt on mutant 95, found held at 1 in the sequencer's next_load,
+# by PDR and by k-induction of the sequencer alone. Both end undecided at
+# their time-out of 900 s, so the target fails and is not part of CI.
+mutant-proof-seq: | build
+	tests/mutants/run_seq.sh pdr induction > build/mutant_proof_seq.log 2>&1 || { tail -20 build/mutant_proof_seq.log; exit 1; }
+
+.PHONY: cell-models vt-mix spare-reach mutant-proof mutant-proof-seq
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -427,6 +433,6 @@ ci: | build
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log
+	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log build/mutant_proof_seq.log
 
 .PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean
