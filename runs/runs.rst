@@ -19,7 +19,10 @@ compares the flow's timer with sign-off on the layout of run 009, and
 record 011 is a testbench run on the RTL, so neither has a row. The
 figures of run 013 come from the flow's own timer on the changed layout,
 and its sign-off is the row 014 T, the trial rebuilt from the build of
-run 014.
+run 014. Record 015 rebuilds the Liberty models of run 014's layout, so it
+has no row. Row 016 gives the flow's timer on revision 2's changed layout
+and 016 R its recorded sign-off. In run 017, R2 is revision 2 and T the
+trial, both rebuilt with the block.
 
 .. table:: Runs
 
@@ -41,4 +44,9 @@ run 014.
    013-metal-eco-trial    metal ECO   +28.1      0           +11.1      n/a       0       n/a       6,951
    014-release-1.2        sign-off    +32.9      0           +10.6      0         0       0         6,951
    014-release-1.2 T      sign-off    +30.6      0           +10.6      n/a       0       0         6,951
+   016-revision-2         metal ECO   +29.0      0           +11.1      n/a       0       n/a       6,951
+   016-revision-2 R       sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   017-release-1.3        sign-off    +32.9      0           +10.6      0         0       0         6,951
+   017-release-1.3 R2     sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   017-release-1.3 T      sign-off    +30.6      0           +10.6      n/a       0       0         6,951
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========

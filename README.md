@@ -12,13 +12,16 @@ corner notched (97.74 x 55.89 um) for the FFT's output buffer.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean clone
-of commit `441086a` rebuilt every stage and gave `SIGNOFF PASS ncm:
-30 passed`, the project's own checks passed, `signoff run --release`
-passed on the same layout, and the trial of metal-only changes built from
-it passed its own sign-off with the frozen check judged (run 014,
-`runs/014-release-1.2.rst`). Release 1.2 keeps the footprint of release 1.0
-and meets every target of the specification. Leakage at TT, a target of
+**Status: signed off, release 1.3.** The block has two revisions on one
+footprint. Revision 1 is the layout of release 1.2, and its hand-off views
+are those under `views/`. Revision 2 (`ID` 0x4E434D02, `STATUS.SAT`) is
+built in metal and vias on the spares of that layout, and its own views are
+under `views/rev2/` (timing models and chain list; abstract and SDC are
+shared). One `make signoff` from a clean clone of commit `16c0eff`
+rebuilt both and gave `SIGNOFF PASS ncm` and `SIGNOFF PASS ncm_rev2`, the
+project's own checks passed on both, and `signoff run --release` passed on
+both configurations (run 017, `runs/017-release-1.3.rst`). Every target of
+the specification is met on both revisions. Leakage at TT, a target of
 release 1.1, is still not met and stands in `signoff/pending`. SRAM timing
 and power rest on the kit's typical-only `fakeram_256x128` views, so the
 figures that involve the macros are estimates.
@@ -26,8 +29,10 @@ figures that involve the macros are estimates.
 ## Targets and results
 
 The table compares each target of the specification with the measured
-figure. Figures marked 014 come from the clean `make signoff` of run 014
-(commit `441086a`).
+figure of revision 1. Figures marked 014 come from the clean `make
+signoff` of run 014 (commit `441086a`). The clean `make signoff` of run
+017 rebuilt the same layout bit for bit and gave the same figures, and
+revision 2's are in the next section.
 
 | Target | Limit | Measured | Run, commit | From |
 |---|---|---|---|---|
@@ -47,6 +52,96 @@ figure. Figures marked 014 come from the clean `make signoff` of run 014
 | Router violations | 0 | 0 | 014, `441086a` | route stage |
 | Coverage, mutants | 90% / 26 of 30, 14 of 20 | 99.3% lines, 98.8% branches / 29 of 30 (28 by the design's bench alone), 19 of 20 | 014, `441086a` | sign-off coverage, mutants |
 | Power, workload run (estimate) | none | 72.5 mW | 014, `441086a` | sign-off power |
+
+## Release 1.3
+
+Release 1.3 adds revision 2 of the block, a change of function that
+firmware sees, made after tape-out in metal and vias on the spare cells of
+release 1.2. The released RTL, testbench, model and scripts are unchanged,
+and `make signoff` still rebuilds release 1.2's layout bit for bit. The
+change is a set of patches in `eco/rev2/` that make applies to copies, the
+change list `eco/rev2.changes` that the metal-only stage makes on the
+routed layout, and the configuration `signoff/ncm_rev2.toml` (`make rev2`,
+`make rev2-signoff`). Its figures are measured against release 1.2 (commit
+`441086a`, run 014).
+
+| Figure | 1.2, run 014 (`441086a`) | Revision 2, run 017 | Target | Met |
+|---|---|---|---|---|
+| Function | `ID` 0x4E434D01, `STATUS` bits 1:0 | `ID` 0x4E434D02, `STATUS.SAT` (bit 2) | interface, Section 3.3 | yes |
+| Spares used, by kind | none | 27 in clusters c20, c25, c31: 6 NOR2, 5 NAND2, 6 INV, 3 AOI21, 3 OAI22, 1 XOR2, 1 BUF, 2 SDFH | spares only | yes |
+| Distance from each spare to the pins it joins | none | 0.6 to 49.0 um | | |
+| Wire added | none | +514.1 um over the block | | |
+| Nets rerouted | none | 48, no other net moved by the router | held to 48 (goal) | yes |
+| Cells added, moved, resized | none | none (27 spares renamed) | none (goals) | yes |
+| Setup slack, SS func | +32.9 ps | +32.9 ps | >= +25 ps | yes |
+| Hold slack, FF | +10.6 ps | +10.6 ps | >= +8 ps | yes |
+| Core-domain skew, sign-off (project script) | 38.8 ps (66.5 ps on the routed DEF) | 58.7 ps (75.8 ps on the routed DEF) | <= 80 ps | yes |
+| Hold buffers | 1,879 | 1,879 (none added) | <= 2,400 | yes |
+| Power without the SRAMs, workload, TT | 22.03 mW | 22.04 mW | reported | |
+| Chain lengths | 1,346 to 1,347 (7 chains of `clk`), 84 (`hclk`) | chain 6 1,349, the others unchanged | full scan | yes |
+| Liberty against block timing, largest difference SS / TT / FF | 20.3 / 12.7 / 9.0 ps (models of run 014), 0.72 / 0.49 / 0.43 ps (rebuilt, run 015) | 0.72 / 0.49 / 0.43 ps | | |
+| Setup figure of `rpt_tready`, SS model | 119.47 ps | 121.67 ps | | |
+| Mutants caught, all / control | 29 of 30 (28 by the design's bench alone) / 19 of 20 | 29 of 30 / 19 of 20 of its own draw, the same by the design's bench alone; mutant 14 proved invisible under a stated spacing of its starts (run 017) | 26 of 30 / 14 of 20 | yes |
+
+Revision 2's spares (discs) and rerouted nets, at the north-east of the
+block (`make image-rev2`):
+
+![Revision 2](doc/rev2.png)
+
+What changed in the flow and the design:
+
+- The metal-only stage takes named spares under new names, makes nets,
+  connects and cuts pins, splices a flip-flop into a chain and ties off a
+  cell (specification, Section 10.10). The trial of release 1.2 still
+  passes its sign-off with the extended stage.
+- The stage starts only from the released layout: it compares the SHA-1 of
+  the routed DEF and netlist with `eco/start.sha1`, and both metal-only
+  configurations hold the start's SHA-1 to that file. Rebuilds at 2, 4 and
+  6 threads equalled the release's at 8.
+- The spare check knows spares by master and place against the start
+  layout, and counts a renamed spare as a used one of its cluster. The
+  frozen figures of revision 2 are held by goals to the counts of its
+  change list, which a stray change was seen to fail (run 016).
+- The Liberty models now time the inputs of a gate one by one, as sign-off
+  does. The models of release 1.2 had timed two branches of `est_tvalid`
+  that meet at one gate as switching together, and asked up to 20.3 ps
+  more than the block (run 015). The views of release 1.2 were rebuilt
+  with this, and its layout is unchanged.
+- The floorplan check reads a routed layout too (it never ended on one
+  before), and the scan-shift bench takes its chain lengths from the
+  chain list of the views.
+
+Open or estimated:
+
+- A `STATUS.SAT` set one cycle late would not be caught by the bench,
+  since the bridge latency is not specified and the bench reads only the
+  ports (run 016).
+- The own equivalence script does not decide on the routed netlist; the
+  proof of revision 2 rests on sign-off's `equiv` and `rtl` checks.
+- With clusters c20, c25 and c31 used, cells at the east end of the north
+  strip lie up to 49.0 um from an unused cluster; the reach check, which
+  counts used clusters, passes at 28.9 um.
+- `sat_event` clocks from the leaf nearest its spare, which arrives early,
+  and sign-off's skew rises from 38.8 to 58.7 ps.
+- Mutant 14 (the divider compares its step count with 17) is proved to
+  change no output by induction (`make mutant-proof`), under the
+  assumption that two RSRP results reach the divider at least 18 ticks
+  apart. The sequencer spaces cells by 104 ticks, which is reasoning on
+  the RTL and not part of the proof.
+- Mutant 95 (`found` stuck at 1 in the sequencer's `next_load`) still
+  survives. After a search that finds no entry, it loads entry 0 into the
+  next-cell register and starts the reference-signal generator on it, and
+  the next successful search loads both again before the cell switches.
+  By reasoning on the RTL, only a successful search two ticks after the
+  miss would show it, which needs a symbol buffer of 300 beats refilled in
+  about 20 ticks. A proof on the sequencer alone (`make
+  mutant-proof-seq`) ends undecided at its time-out of 900 s, so that
+  target fails. The satresets run of revision 2's bench now
+  checks the restart flag across a search miss. It catches the same fault
+  on the `preload` term (run 017).
+- The items listed open for release 1.2 below stand, except for the Liberty
+  difference, which run 015 traced and fixed, and the spare check, which
+  now counts a rebuilt register's spare as used.
 
 ## Release 1.2
 
@@ -211,16 +306,16 @@ abstract and rebuilds the other views.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
-| `tests/` | four-state reset, scan shift and restart flag benches, failure cases of the checks |
+| `tests/` | four-state reset, scan shift and restart flag benches, the induction proof of a surviving mutant, failure cases of the checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout stages (floorplan with spare clusters, place, cts, route, eco, finish, views, metal-only change) and their settings |
 | `tools/` | synthesis, equivalence and simulation commands, tool versions |
 | `scripts/` | the project's own checks and reports (floorplan and scan, skew, Vt mix, spare reach, views, limits, hold buffers, leakage, clock gating, timer correlation, pictures) |
-| `signoff/` | sign-off configurations of the block and of the metal-only trial, locked limits |
-| `views/` | committed text views for integration, written by `make views` |
+| `signoff/` | sign-off configurations of the block, of revision 2 and of the metal-only trial, locked limits |
+| `views/` | committed text views for integration, written by `make views`, and revision 2's own under `views/rev2/` |
 | `doc/` | specification, interface, integration notes, review table, layout pictures |
 | `runs/` | run table, records and recorded sign-off figures |
-| `eco/` | change lists of metal-only changes (the trial) |
+| `eco/` | change lists of metal-only changes (the trial, revision 2), revision 2's patches of the RTL, model and testbench, and the SHA-1 of the released layout |
 
 ## Use
 
@@ -239,13 +334,16 @@ unmatched constraints, illegal macros and unconnected supplies, the
 equivalence proof of the synthesized netlist against the RTL,
 `signoff run --early` on the placed DEF, the floorplan and scan check, the
 SLVT share, the spare reach, the four-state reset simulation, the restart
-bench and the scan shift through all eight chains.
+bench, the scan shift through all eight chains, revision 2's patched bench
+on its patched RTL (which fails when a patch no longer applies), and the
+proof of mutant 14 (`make mutant-proof`).
 
 The hand-off commands are
 
     make views       # LEF, SS/TT/FF Liberty, SDC of both modes, netlist, scan chain list, SPEF
     make signoff     # RTL to GDS, views, limits report, sign-off, the project's own checks and reports
     make eco-trial   # the trial of metal-only changes on the routed block, and its sign-off
+    make rev2        # revision 2 on the released layout, with its views
 
 `make views` writes into `build/pnr/views/` and checks each view.
 `make views-update` copies the text views into `views/` after a layout
@@ -253,7 +351,9 @@ change. `make signoff` rebuilds every stage whose inputs changed, writes
 the limits report (`make limits`: worst paths, electrical margins, clock
 slew and insertion delay by corner and mode), runs the whole sign-off and
 then the project's own checks and `make reports` (hold buffers by padded
-path, leakage at TT and SS 100 C, clock-gate coverage and clock power). The thread count is pinned to 8, with which
+path, leakage at TT and SS 100 C, clock-gate coverage and clock power),
+and last `make rev2-signoff`, which runs revision 2's configuration and
+the same own checks on it. The thread count is pinned to 8, with which
 the layout repeats bit for bit. The block is one level, so there is no flat
 timing across a hierarchy. `make image-final` redraws the picture above
 and `make image-spares` the picture of the spare clusters
