@@ -15,13 +15,13 @@ set_thread_count $threads
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# SLVT is needed: with LVT and RVT alone the rotator and filter stages miss
-# the core clock by about 100 ps. Its share is held to the 28% cap below.
-set flavours {LVT RVT SLVT}
-set slvt_cap 28.0
+# The speed grade's settings give the Vt flavours, the SLVT cap and, through
+# the constraints, the period
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+source flow/settings_$grade.tcl
 
 set cell_libs {}
-foreach flavour $flavours {
+foreach flavour $synth_flavours {
     foreach group {SIMPLE INVBUF AO OA SEQ} {
         lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]
     }
@@ -61,7 +61,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff -read_dir flow constraints/func.sdc
 
 # The RTL's clock gates stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
@@ -117,6 +117,6 @@ foreach {flavour name} {L LVT R RVT SL SLVT} {
 }
 close $channel
 
-if {$share(SL) > $slvt_cap} {
-    error [format "SLVT cells are %.1f%% of the netlist, over the cap of %.0f%%" $share(SL) $slvt_cap]
+if {$share(SL) > $slvt_share_max} {
+    error [format "SLVT cells are %.1f%% of the netlist, over the cap of %.0f%%" $share(SL) $slvt_share_max]
 }

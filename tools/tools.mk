@@ -16,20 +16,20 @@ VIEWS_HOOK = tools/views.tcl
 # Synthesis
 # -----------------------------------------------------------------------------
 
-SYNTH_INPUTS = design.json build/synth/files.f $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(SYNTH_DIR)/files.f $(RTL_FILES) constraints/func.sdc $(GRADE_SETTINGS) tools/synth.tcl
 
-synth_run = $(SYNTH) tools/synth.tcl build/synth build/synth/files.f > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }; grep FLOW-040 build/synth/synth.log
-units_run = $(SYNTH) tools/synth.tcl build/synth/units build/synth/files.f units > build/synth/units.log 2>&1 || { tail -20 build/synth/units.log; exit 1; }
+synth_run = GRADE=$(GRADE) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.f > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; grep FLOW-040 $(SYNTH_DIR)/synth.log
+units_run = GRADE=$(GRADE) $(SYNTH) tools/synth.tcl $(SYNTH_DIR)/units $(SYNTH_DIR)/files.f units > $(SYNTH_DIR)/units.log 2>&1 || { tail -20 $(SYNTH_DIR)/units.log; exit 1; }
 
 synth: | build
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files" >&2; exit 1; }
-	@mkdir -p build/synth
-	@printf '%s\n' $(RTL_FILES) > build/synth/files.f
-	$(call restage,synth,$(SYNTH_INPUTS),build/synth/ncm.v,$(synth_run))
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(call restage,synth,$(SYNTH_INPUTS),$(SYNTH_DIR)/ncm.v,$(synth_run))
 
 # The same build with the unit modules kept, for the cell count by unit
 synth-units: synth
-	$(call restage,synth-units,$(SYNTH_INPUTS),build/synth/units/reports/cells_by_unit.rpt,$(units_run))
+	$(call restage,synth-units,$(SYNTH_INPUTS),$(SYNTH_DIR)/units/reports/cells_by_unit.rpt,$(units_run))
 
 # The patched RTL of revision 2, for sign-off's equivalence check
 REV2_SYNTH = build/rev2/synth
@@ -39,7 +39,7 @@ rev2_synth_run = $(SYNTH) tools/synth.tcl $(REV2_SYNTH) $(REV2_SYNTH)/files.f > 
 rev2-synth: rev2-sources
 	@mkdir -p $(REV2_SYNTH)
 	@python3 -c 'import json; print("\n".join(json.load(open("build/rev2/design.json"))["files"]))' > $(REV2_SYNTH)/files.f
-	$(call restage,rev2-synth,$(REV2_SYNTH)/files.f $$(cat $(REV2_SYNTH)/files.f) constraints/func.sdc tools/synth.tcl,$(REV2_SYNTH)/ncm.v,$(rev2_synth_run))
+	$(call restage,rev2-synth,$(REV2_SYNTH)/files.f $$(cat $(REV2_SYNTH)/files.f) constraints/func.sdc flow/settings_1125.tcl tools/synth.tcl,$(REV2_SYNTH)/ncm.v,$(rev2_synth_run))
 
 # -----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist with the RTL
@@ -57,7 +57,6 @@ equiv: synth
 # -----------------------------------------------------------------------------
 
 SIM_SEED    ?= 1
-DESIGN_JSON ?= design.json
 SIM_DIR     ?= build/sim
 # A pattern that picks some of the runs, such as "saturation|ahb"
 SIM_ONLY    ?=
@@ -134,3 +133,39 @@ restart: cell-models | build
 	if [ $$failed -ne 0 ]; then echo "restart: failed, see $(RESTART_DIR)" >&2; fi; exit $$failed
 
 .PHONY: synth synth-units rev2-synth equiv sim reset-x restart scan-shift scan-shift-netlist
+
+# -----------------------------------------------------------------------------
+# Bridge crossing bench
+# -----------------------------------------------------------------------------
+
+# CROSSING_RTL takes another copy of the RTL, such as build/g1200/src/rtl.
+# crossing-fault applies tests/crossing/early_sample.patch to a copy of it and
+# passes only when the bench reports the early sample on the core side.
+CROSSING_RTL       ?= $(RTL_FILES)
+CROSSING_DIR       ?= build/crossing
+CROSSING_FAULT_DIR ?= $(CROSSING_DIR)/fault
+
+crossing_run = printf '%s\n' -v $(CELL_MODELS) $(1) tb/fakeram_256x128.sv tests/crossing/ncm_crossing_tb.sv > $(2)/files.f; \
+	$(SIM) -f $(2)/files.f --top ncm_crossing_tb --seed $(SIM_SEED) > $(2)/sim.log 2>&1
+
+crossing: cell-models | build
+	@mkdir -p $(CROSSING_DIR)
+	@$(call crossing_run,$(CROSSING_RTL),$(CROSSING_DIR)); status=$$?; \
+	    grep -E '^clk |tight leads|sampled|CROSSING' $(CROSSING_DIR)/sim.log | head -40; \
+	    if [ $$status -ne 0 ] || ! grep -q '^CROSSING PASS' $(CROSSING_DIR)/sim.log; then \
+	        echo "crossing: failed, see $(CROSSING_DIR)/sim.log" >&2; exit 1; \
+	    fi
+
+crossing-fault: cell-models | build
+	@rm -rf $(CROSSING_FAULT_DIR) && mkdir -p $(CROSSING_FAULT_DIR)/rtl
+	@cp $(CROSSING_RTL) $(CROSSING_FAULT_DIR)/rtl/
+	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet -d $(CROSSING_FAULT_DIR) < tests/crossing/early_sample.patch \
+	    || { echo "crossing-fault: tests/crossing/early_sample.patch does not apply" >&2; exit 1; }
+	@$(call crossing_run,$(addprefix $(CROSSING_FAULT_DIR)/rtl/,$(notdir $(CROSSING_RTL))),$(CROSSING_FAULT_DIR)); status=$$?; \
+	    grep 'sampled' $(CROSSING_FAULT_DIR)/sim.log | head -3; grep '^CROSSING' $(CROSSING_FAULT_DIR)/sim.log; \
+	    if [ $$status -eq 0 ] || ! grep -qE '^CROSSING FAIL core [0-9]+ samples [0-9]+ tight [1-9]' $(CROSSING_FAULT_DIR)/sim.log; then \
+	        echo "crossing-fault: the early sample was not reported, see $(CROSSING_FAULT_DIR)/sim.log" >&2; exit 1; \
+	    fi; \
+	    echo "crossing-fault: early sample reported as expected"
+
+.PHONY: crossing crossing-fault
