@@ -14,11 +14,19 @@ BUILD_CACHE   ?= /var/cache/ncm-build
 # out of the content stamps
 export THREADS SYNTH_THREADS
 
-PNR_DIR   = build/pnr
-layout_env = BUILD_DIR=$(1) NETLIST=build/synth/ncm.v SDC_FUNC=constraints/func.sdc
+# The speed grade picks the period, Vt, repair and clock-tree settings, and
+# each grade builds in a folder of its own
+GRADE          ?= 1125
+GRADE_SETTINGS  = flow/settings_$(GRADE).tcl
+DESIGN_JSON    ?= design.json
+SYNTH_DIR      ?= build/synth
+PNR_DIR        ?= build/pnr
+STAMP_DIR      ?= build/stamps
+
+layout_env = GRADE=$(GRADE) BUILD_DIR=$(1) NETLIST=$(SYNTH_DIR)/ncm.v SDC_FUNC=constraints/func.sdc
 LAYOUT_ENV = $(call layout_env,$(PNR_DIR))
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -27,7 +35,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # $(call restage,NAME,INPUTS,OUTPUTS,COMMAND) runs COMMAND unless the sha1 of
 # the inputs' content and of the command equals the stamp of its last
 # successful run and every output exists. File dates play no part.
-restage = @stamp=build/stamps/$(1).sha1; mkdir -p build/stamps; \
+restage = @stamp=$(STAMP_DIR)/$(1).sha1; mkdir -p $(STAMP_DIR); \
 	sum=$$( { for file in $(2); do echo "$$file"; sha1sum < "$$file" || echo missing; done; \
 	          echo '$(subst ','"'"',$(4))'; } | sha1sum | cut -d' ' -f1 ); \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && ls $(3) > /dev/null 2>&1; then \
@@ -50,8 +58,8 @@ include tools/tools.mk
 # Layout stages
 # -----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = build/synth/ncm.v constraints/func.sdc flow/settings.tcl flow/floorplan.tcl
-PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb constraints/func.sdc flow/settings.tcl flow/place.tcl
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/ncm.v constraints/func.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb constraints/func.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl
 
 floorplan_run = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR_CMD) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
 place_run     = $(LAYOUT_ENV) $(PNR_CMD) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 || { tail -20 $(PNR_DIR)/2_place.log; exit 1; }
@@ -62,11 +70,11 @@ floorplan: synth
 place: floorplan
 	$(call restage,place,$(PLACE_INPUTS),$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def,$(place_run))
 
-CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
-ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/route.tcl flow/route_violations.tcl
-ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/eco.tcl
-FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/finish.tcl
-VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
+CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
+ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/route_violations.tcl
+ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/finish.tcl
+VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
@@ -127,7 +135,7 @@ views-update: views
 
 # What limits the routed block: worst paths, electrical limits, clock slew and
 # insertion delay, one corner and mode in each session
-LIMITS_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef constraints/func.sdc constraints/shift.sdc flow/settings.tcl scripts/limits_report.tcl
+LIMITS_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) scripts/limits_report.tcl
 LIMITS_RUNS   = SS_func FF_func TT_func SS_shift FF_shift
 
 limits_run = mkdir -p $(PNR_DIR)/limits && for run in $(LIMITS_RUNS); do \
@@ -139,6 +147,23 @@ limits_run = mkdir -p $(PNR_DIR)/limits && for run in $(LIMITS_RUNS); do \
 
 limits: finish
 	$(call restage,limits,$(LIMITS_INPUTS),$(foreach run,$(LIMITS_RUNS),$(PNR_DIR)/limits/$(run).rpt),$(limits_run))
+
+# Worst setup paths at SS, hold paths at FF and the risk paths of a layout,
+# as run-record tables, one corner in each session. A placed layout takes
+# WORST_PARASITICS=placement, and then no SPEF.
+WORST_ODB        ?= $(PNR_DIR)/5_finish.odb
+WORST_PARASITICS ?= spef
+WORST_SPEF       ?= $(if $(filter spef,$(WORST_PARASITICS)),$(WORST_ODB:.odb=.spef))
+WORST_DIR        ?= $(PNR_DIR)/worst_paths
+
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	@for corner in SS FF; do \
+	    $(call layout_env,$(PNR_DIR)) ODB=$(WORST_ODB) SPEF=$(WORST_SPEF) PARASITICS=$(WORST_PARASITICS) \
+	        CORNER=$$corner MODE=func REPORT=$(WORST_DIR)/$$corner.rst $(PNR_CMD) scripts/worst_paths.tcl \
+	        > $(WORST_DIR)/$$corner.log 2>&1 || { tail -20 $(WORST_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cat $(WORST_DIR)/SS.rst $(WORST_DIR)/FF.rst
 
 # -----------------------------------------------------------------------------
 # Metal-only change on the spare cells
@@ -154,8 +179,8 @@ ECO_NAME    ?= trial
 ECO_DIR      = build/eco_$(ECO_NAME)
 ECO_CHANGES  = eco/$(ECO_NAME).changes
 METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.v $(ECO_CHANGES) eco/start.sha1 \
-	constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
-ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/corners.tcl flow/views.tcl \
+	constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
+ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
@@ -190,20 +215,23 @@ REV2_DIR     = build/rev2
 REV2_SRC     = $(REV2_DIR)/src
 REV2_PATCHES = eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch
 
-rev2-sources: | build
-	@rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
-	@cp -r rtl model tb tests design.json $(REV2_SRC)/
-	@for patch in $(REV2_PATCHES); do \
-	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet -d $(REV2_SRC) < $$patch \
-	        || { echo "rev2-sources: $$patch does not apply to the released sources" >&2; exit 1; }; \
-	done
-	@python3 -c 'import json; design = json.load(open("$(REV2_SRC)/design.json")); \
-	    copy = lambda path: "$(REV2_SRC)/" + path if path.startswith(("rtl/", "model/", "tb/", "tests/")) else path; \
+# $(call patched_sources,DIR,PATCHES) copies the released sources to DIR/src,
+# applies PATCHES in order and writes DIR/design.json with the copies
+patched_sources = rm -rf $(1)/src && mkdir -p $(1)/src && cp -r rtl model tb tests design.json $(1)/src/ && \
+	for patch in $(2); do \
+	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet -d $(1)/src < $$patch \
+	        || { echo "$$patch does not apply to the sources in $(1)" >&2; exit 1; }; \
+	done && \
+	python3 -c 'import json; design = json.load(open("$(1)/src/design.json")); \
+	    copy = lambda path: "$(1)/src/" + path if path.startswith(("rtl/", "model/", "tb/", "tests/")) else path; \
 	    design["files"] = [copy(path) for path in design["files"]]; \
 	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 	    design["model"] = copy(design["model"]); \
-	    json.dump(design, open("$(REV2_DIR)/design.json", "w"), indent=2)'
-	@echo "rev2-sources: $(words $(REV2_PATCHES)) patches applied in $(REV2_SRC)"
+	    json.dump(design, open("$(1)/design.json", "w"), indent=2)' && \
+	echo "$(1): $(words $(2)) patches applied"
+
+rev2-sources: | build
+	@$(call patched_sources,$(REV2_DIR),$(REV2_PATCHES))
 
 # The patched testbench on the patched RTL
 rev2-sim: rev2-sources
@@ -251,6 +279,69 @@ rev2-checks: | build
 	tail -1 $(REV2_ECO)/clock_skew.log
 
 # -----------------------------------------------------------------------------
+# Speed grade 1200
+# -----------------------------------------------------------------------------
+
+# Revision 2's function built from its patched RTL at 1.2 GHz on the released
+# footprint, in build/g1200. The grade's own patches follow revision 2's.
+G1200_DIR     = build/g1200
+G1200_PNR     = $(G1200_DIR)/pnr
+G1200_PATCHES = $(REV2_PATCHES) $(sort $(wildcard g1200/*.patch))
+G1200_MAKE    = $(MAKE) --no-print-directory GRADE=1200 DESIGN_JSON=$(G1200_DIR)/design.json \
+	SYNTH_DIR=$(G1200_DIR)/synth PNR_DIR=$(G1200_PNR) STAMP_DIR=$(G1200_DIR)/stamps
+
+g1200-sources: | build
+	@$(call patched_sources,$(G1200_DIR),$(G1200_PATCHES))
+
+g1200-place: g1200-sources
+	$(G1200_MAKE) place
+
+g1200: g1200-sources
+	$(G1200_MAKE) views limits
+
+g1200-sim: g1200-sources
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(G1200_DIR)/design.json SIM_DIR=$(G1200_DIR)/sim
+
+# Bench, coverage and mutants on the grade's sources, the early check of its
+# placed layout and the crossing bench on its RTL
+g1200-signoff-sources: g1200-sources
+	signoff run signoff/ncm_1200.toml --only $(CI_ONLY) --out build/signoff/g1200_sources -j $(THREADS)
+
+g1200-early: g1200-place
+	signoff run signoff/ncm_1200.toml --early $(G1200_PNR)/2_place.def --out build/signoff/g1200_early -j $(THREADS)
+
+g1200-crossing: g1200-sources
+	@$(MAKE) --no-print-directory crossing CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G1200_DIR)/design.json"))["files"]))')" \
+	    CROSSING_DIR=$(G1200_DIR)/crossing
+
+# The grade's text views, beside the released abstract, which it shares
+G1200_VIEW_TEXT = ncm_SS.lib ncm_TT.lib ncm_FF.lib ncm_func.sdc ncm_shift.sdc ncm_scan_chains.txt
+
+g1200-views-update: g1200
+	mkdir -p views/g1200
+	cp $(addprefix $(G1200_PNR)/views/,$(G1200_VIEW_TEXT)) views/g1200/
+
+# Sign-off of the grade, then the project's own checks on its routed layout
+g1200-signoff: g1200
+	signoff run signoff/ncm_1200.toml --out build/signoff/g1200 -j $(THREADS)
+	$(MAKE) --no-print-directory g1200-checks
+	$(G1200_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200/power/instances.tsv
+
+g1200-checks: | build
+	$(call layout_env,$(G1200_PNR)) GRADE=1200 DEF=$(G1200_PNR)/5_finish.def $(PNR_CMD) scripts/check_floorplan.tcl \
+	    > $(G1200_PNR)/check_floorplan.log 2>&1 || { tail -20 $(G1200_PNR)/check_floorplan.log; exit 1; }
+	tail -1 $(G1200_PNR)/check_floorplan.log
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(tr "\n" " " < $(G1200_DIR)/synth/files.f)" RESET_X_DIR=$(G1200_DIR)/reset_x
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(G1200_PNR)/views/ncm.v \
+	    SCAN_REPORT=$(G1200_PNR)/views/ncm_scan_chains.txt SCAN_DIR=$(G1200_DIR)/scan_shift
+	$(MAKE) --no-print-directory vt-mix GRADE=1200 VT_MIX_INPUT=$(G1200_PNR)/5_finish.def
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(G1200_PNR)/5_finish.def SPARE_REACH_FLAGS=--all-free
+	$(call layout_env,$(G1200_PNR)) GRADE=1200 DEF=$(G1200_PNR)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl \
+	    > $(G1200_PNR)/clock_skew.log 2>&1 || { tail -20 $(G1200_PNR)/clock_skew.log; exit 1; }
+	tail -1 $(G1200_PNR)/clock_skew.log
+	$(MAKE) --no-print-directory g1200-crossing
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -264,7 +355,7 @@ check_run = $(LAYOUT_ENV) DEF=$(PNR_DIR)/2_place.def $(PNR_CMD) scripts/check_fl
 early: place
 	$(call restage,early,$(SIGNOFF_INPUTS) $(PNR_DIR)/2_place.def,build/signoff/early/report.json,$(early_run))
 
-CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def flow/settings.tcl scripts/check_floorplan.tcl
+CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def flow/settings.tcl $(GRADE_SETTINGS) scripts/check_floorplan.tcl
 
 check: place
 	$(call restage,check,$(CHECK_INPUTS),$(PNR_DIR)/check_floorplan.log,$(check_run))
@@ -286,6 +377,7 @@ signoff: finish views limits | build
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(PNR_DIR)/5_finish.def SPARE_REACH_FLAGS=--all-free
 	$(MAKE) --no-print-directory reports
 	$(MAKE) --no-print-directory rev2-signoff
+	$(MAKE) --no-print-directory g1200-signoff
 
 # -----------------------------------------------------------------------------
 # Reports on the routed block
@@ -388,7 +480,7 @@ cell-models: | build
 	$(call restage,cell-models,scripts/liberty_models.py $(MODEL_LIBERTY),$(CELL_MODELS),$(cell_models_run))
 
 VT_MIX_INPUT ?= $(PNR_DIR)/2_place.def
-VT_MIX_LIMIT := $(shell awk '$$2 == "slvt_share_max" { print $$3 }' flow/settings.tcl)
+VT_MIX_LIMIT := $(shell awk '$$2 == "slvt_share_max" { print $$3 }' $(GRADE_SETTINGS))
 
 vt-mix: place
 	scripts/vt_mix $(VT_MIX_INPUT) --limit $(VT_MIX_LIMIT)
@@ -420,7 +512,8 @@ mutant-proof-seq: | build
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof
+CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof \
+	g1200-signoff-sources g1200-early g1200-crossing crossing-fault
 
 # Every step runs even after a failure, and each result lands in
 # build/ci/steps.txt for the summary of .ci/run.
@@ -435,4 +528,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log build/mutant_proof_seq.log
 
-.PHONY: all floorplan place cts route eco finish views views-update limits metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks g1200-sources g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean

@@ -2,9 +2,9 @@
 # func.sdc : functional mode constraints
 # =============================================================================
 
-set core_period   888
-set fabric_period 2500
-set test_share    0.4
+# Periods and crossing bounds of the speed grade
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+source flow/settings_$grade.tcl
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -123,9 +123,25 @@ set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hr
 # -----------------------------------------------------------------------------
 
 # clk and hclk are asynchronous. Every crossing goes through a two-stage
-# synchronizer or carries data held stable by the handshake, so each path is
-# bounded to one core period and hold across the crossing is not checked.
-set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  $core_period
+# synchronizer or carries data held stable by the handshake, so hold across
+# the crossing is not checked.
+if {$crossing_bounds eq "synchronizer"} {
+    # The held address, write data and read data are sampled two edges after
+    # the first synchronizer stage can see the request or acknowledge launched
+    # with them, less the skew of both domains (specification, Section 7.4)
+    set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] \
+        [expr {$sync_depth * $core_period - $crossing_skew}]
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] \
+        [expr {$sync_depth * $fabric_period - $crossing_skew}]
+
+    # Synchronizer inputs keep one period of their capturing clock
+    set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_regs.u_req_sync.stage1*/D}] $core_period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] \
+        -to [get_pins {u_ahb.u_ack_sync.stage1*/D u_ahb.u_core_sync.stage1*/D}] $fabric_period
+} else {
+    # Each path is bounded to one core period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] $core_period
+    set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  $core_period
+}
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

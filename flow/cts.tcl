@@ -27,19 +27,6 @@ set block [ord::get_db_block]
 # Clock wires and cells
 # -----------------------------------------------------------------------------
 
-# The platform estimates clock wires at 51 ohm/um, M5 has 19, and the trunks
-# are routed there
-set clock_wire_layer    M5
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
-set clock_max_skew_ps   30
-set hold_margin_ps      15
-
-# Repair stops once every path has its margin, and the slowest capture adder
-# then came out of routing about 20 ps above zero. The wider margin buys 20 ps
-# more for 0.4% of cell area.
-set setup_margin_ps     35
-
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
@@ -180,13 +167,9 @@ report_cts
 # -----------------------------------------------------------------------------
 
 # Each SRAM clock pin loads as much as 50 registers, so it gets a buffer of its
-# own beside the macro. Fed from the net that feeds the nearest register leaf,
-# it clocked the SRAM about 30 ps after the registers that drive its write
-# data, whose hold then took 782 hold buffers while their setup had over
-# 300 ps to spare. The buffer is fed one level further up the tree, which
-# brings the SRAM clock close to the leaves' own arrival.
+# own beside the macro, fed from the tree the grade's number of levels above
+# the nearest register leaf
 set sram_clock_buffer BUFx8_ASAP7_75t_L
-set sram_clock_levels_up 1
 
 proc pin_centre {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -464,9 +447,9 @@ set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_output
 estimate_parasitics -placement
 unset_dont_use $repair_extra_cells
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $repair_extra_cells]
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns $repair_tns_percent
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $cts_hold_margin_ps
 set_dont_use $hold_cells
 
 detailed_placement
@@ -500,9 +483,6 @@ write_def $build_dir/3_cts.def
 # -----------------------------------------------------------------------------
 
 # Routing starts only from a tree that nearly meets timing
-set cts_wns_floor_ps  -20.0
-set cts_hold_floor_ps -5.0
-
 set failures {}
 if {$unmatched > 0} {
     lappend failures "$unmatched constraints match nothing"

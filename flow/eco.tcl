@@ -21,12 +21,6 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 
-# Setup slack kept at the slow corner on extracted wires. Sign-off's own
-# extraction and timing came within 3 ps of the flow's on the routed block.
-set recovery_margin_ps  32.0
-set eco_wns_floor_ps    25.0
-set eco_hold_floor_ps   8.0
-
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------

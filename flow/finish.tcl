@@ -73,3 +73,22 @@ foreach scene $scenes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_clock_skew >> $timing_report
+
+# -----------------------------------------------------------------------------
+# Stage checks
+# -----------------------------------------------------------------------------
+
+set failures {}
+foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} {
+        lappend failures "$count pins over their $limit limit on extracted wires"
+    }
+}
+
+foreach failure $failures {
+    puts "FINISH FAILED: $failure"
+}
+if {[llength $failures] > 0} {
+    exit 1
+}
+puts "finish: all stage checks passed"

@@ -31,15 +31,6 @@ set block [ord::get_db_block]
 # estimate's and is eased one step at a time until no gcell edge overflows.
 set route_adjustments   [list $route_adjustment 0.15 0.10 0.05 0.0]
 
-# Hold repair here sees global-route parasitics. On the extracted wires the
-# data at the end of a long net arrive up to about 22 ps earlier against
-# their clock than on global routes (4_route_hold_loss.rpt), so the margin
-# covers that.
-set hold_margin_ps      20
-set setup_margin_ps     25
-set route_wns_floor_ps  -15.0
-set route_hold_floor_ps -5.0
-
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 
 proc route_globally {adjustments layers report} {
@@ -78,15 +69,18 @@ repair_design
 # still resized 8,256 cells here, 4,716 of them to a faster Vt, and left
 # 2,287 endpoints under the hold margin.
 lassign [slack_summary func_slow max] setup_wns
-if {$setup_wns < $setup_margin_ps} {
-    repair_timing -setup -setup_margin $setup_margin_ps
+if {$setup_wns < $route_setup_margin_ps} {
+    repair_timing -setup -setup_margin $route_setup_margin_ps
 } else {
-    puts [format "setup repair skipped: WNS %.1f ps is over the margin of %.1f ps" $setup_wns $setup_margin_ps]
+    puts [format "setup repair skipped: WNS %.1f ps is over the margin of %.1f ps" $setup_wns $route_setup_margin_ps]
 }
 
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 set_dont_use $hold_cells
+if {$route_hold_slew_repair} {
+    repair_design -slew_margin $route_hold_slew_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -8,6 +8,10 @@ set netlist             [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : 
 set sdc_func            [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
 set threads             [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# Period, Vt, repair and clock-tree settings of the speed grade
+set grade               [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1125}]
+source flow/settings_$grade.tcl
+
 # -----------------------------------------------------------------------------
 # Kit
 # -----------------------------------------------------------------------------
@@ -121,17 +125,9 @@ set scan_clock_fabric   hclk
 set scan_enable_fanout_max 64
 
 # -----------------------------------------------------------------------------
-# Placement
+# Repair
 # -----------------------------------------------------------------------------
-
-set place_density       0.62
-set place_wns_target_ps -44.0
-set repair_margin_ps    40.0
-set repair_tns_percent  100
-set repair_extra_cells  *_ASAP7_75t_SL
-set slvt_share_max      28.0
 
 # The kit's hold cells, free for hold repair alone. The xp sizes stay out of
 # every other repair.
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set enable_slack_min_ps 40.0

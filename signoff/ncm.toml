@@ -2,8 +2,11 @@
 # ncm.toml : sign-off configuration of the block ncm
 # =============================================================================
 
-include = "signoff/ncm_design.toml"
+include = ["signoff/ncm.limits.toml", "signoff/ncm_design.toml"]
 design = "design.json"
+
+[vars]
+grade = "1125"
 
 [files]
 synth = "build/synth/ncm.v"

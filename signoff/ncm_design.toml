@@ -1,16 +1,17 @@
 # =============================================================================
-# ncm_design.toml : modes, macros, crossings and scan of ncm
+# ncm_design.toml : modes, macros, crossings and scan of both grades
 # =============================================================================
-
-include = "signoff/ncm.limits.toml"
 
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
+# The functional constraints take the period and crossing bounds of the
+# configuration's speed grade
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"

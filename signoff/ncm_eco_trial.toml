@@ -2,8 +2,11 @@
 # ncm_eco_trial.toml : sign-off of the metal-only change trial
 # =============================================================================
 
-include = "signoff/ncm_design.toml"
+include = ["signoff/ncm.limits.toml", "signoff/ncm_design.toml"]
 design = "design.json"
+
+[vars]
+grade = "1125"
 
 [files]
 synth = "build/synth/ncm.v"

@@ -2,8 +2,11 @@
 # ncm_rev2.toml : sign-off of revision 2, a metal-only change
 # =============================================================================
 
-include = "signoff/ncm_design.toml"
+include = ["signoff/ncm.limits.toml", "signoff/ncm_design.toml"]
 design = "build/rev2/design.json"
+
+[vars]
+grade = "1125"
 
 [files]
 synth = "build/rev2/synth/ncm.v"

@@ -1,0 +1,87 @@
+# =============================================================================
+# settings_1125.tcl : speed grade 1125, core clock at 1.125 GHz
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks and constraints
+# -----------------------------------------------------------------------------
+
+# Periods in ps, as the constraints take them
+set core_period          888
+set fabric_period        2500
+set test_share           0.4
+
+# Every path between the clocks is bounded to one core period
+set crossing_bounds      period
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# With LVT and RVT alone the rotator and filter stages miss the core clock by
+# about 100 ps, so SLVT is allowed under its cap
+set synth_flavours       {LVT RVT SLVT}
+set slvt_share_max       28.0
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density        0.62
+set place_wns_target_ps  -44.0
+set repair_margin_ps     40.0
+set repair_tns_percent   100
+set repair_extra_cells   *_ASAP7_75t_SL
+set enable_slack_min_ps  40.0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, M5 has 19, and the trunks
+# are routed there
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_skew_ps    30
+
+# Fed from the net that feeds the nearest register leaf, an SRAM clock buffer
+# clocked the SRAM about 30 ps after the registers that drive its write data,
+# whose hold then took 782 hold buffers while their setup had over 300 ps to
+# spare. One level further up the tree, the SRAM clock comes close to the
+# leaves' own arrival.
+set sram_clock_levels_up 1
+
+# Repair stops once every path has its margin, and the slowest capture adder
+# then came out of routing about 20 ps above zero. The wider margin buys 20 ps
+# more for 0.4% of cell area.
+set cts_setup_margin_ps  35
+set cts_hold_margin_ps   15
+set cts_wns_floor_ps     -20.0
+set cts_hold_floor_ps    -5.0
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Hold repair here sees global-route parasitics. On the extracted wires the
+# data at the end of a long net arrive up to about 22 ps earlier against
+# their clock than on global routes (4_route_hold_loss.rpt), so the margin
+# covers that.
+set route_setup_margin_ps 25
+set route_hold_margin_ps  20
+set route_wns_floor_ps    -15.0
+
+# Hold buffers are left as hold repair sizes them
+set route_hold_slew_repair 0
+set route_hold_floor_ps   -5.0
+
+# -----------------------------------------------------------------------------
+# Vt recovery on the routed block
+# -----------------------------------------------------------------------------
+
+# Setup slack kept at the slow corner on extracted wires. Sign-off's own
+# extraction and timing came within 3 ps of the flow's on the routed block.
+set recovery_margin_ps   32.0
+set eco_wns_floor_ps     25.0
+set eco_hold_floor_ps    8.0
