@@ -561,6 +561,51 @@ low until the acknowledge returns. The core-domain reset state reaches the
 fabric domain through its own synchronizer, and the bridge answers ERROR
 while it is asserted.
 
+7.4 Crossing bounds
+-------------------
+
+The bridge loads ``bridge_addr``, ``bridge_write`` and ``bridge_wdata`` on the
+same ``hclk`` edge that raises ``bridge_req``. The first stage of the core's
+request synchronizer cannot capture the request before that edge, so the
+earliest first-stage edge k comes no earlier than the data change, even when
+the data change in the cycle in which the request is first sampled. The
+second stage rises at edge k+1, and ``access`` selects the held data for the
+registers that capture them at edge k+2. The data therefore have two core
+periods from their launch to the capture edge, less the skew between the
+first stage and the capturing registers and the skew between the launching
+registers and the request register. The read data follow the same rule on
+the way back: ``bridge_rdata`` and the acknowledge change on one ``clk`` edge,
+and ``hrdata`` loads two ``hclk`` edges after the first stage of the
+acknowledge synchronizer can have seen it.
+
+The bounds are listed below, with a depth of two stages and an allowance of
+160 ps, the 80 ps skew limit of each domain. The synchronizer inputs keep one
+period of their capturing clock, so that a request or acknowledge reaches the
+first stage within the cycle it is sampled in.
+
+.. table:: Crossing bounds
+
+   ==============================================  =========================  ============  ==========
+   Path                                            Bound                      Grade 1125    Grade 1200
+   ==============================================  =========================  ============  ==========
+   Held address and write data into ``clk``        2 core periods - 160 ps    0.888 ns (1)  1.506 ns
+   Held read data into ``hclk``                    2 fabric periods - 160 ps  0.888 ns (1)  4.840 ns
+   ``bridge_req`` into its synchronizer            1 core period              0.888 ns      0.833 ns
+   Acknowledge and core reset state into ``hclk``  1 fabric period            0.888 ns (1)  2.500 ns
+   ==============================================  =========================  ============  ==========
+
+(1) Grade 1125 keeps its released constraints, which bound every crossing by
+one core period.
+
+The testbench ``tests/crossing`` checks the premise at every sample: the held
+data have not changed since before the sampling clock's edge two edges ahead
+of the sample, and the case where they change within one period of the first
+stage's edge occurs in every run. A fabric reset that falls while a request
+is up clears the acknowledge synchronizer at once, so ``hrdata`` can load
+read data one or two edges after they changed. That value is never
+returned, because ``hreadyout`` is high in the reset and the next read loads
+``hrdata`` again, and the bench counts such loads without checking them.
+
 8 Test
 ======
 

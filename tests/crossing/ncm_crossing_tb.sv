@@ -1,0 +1,517 @@
+// ============================================================================
+// ncm_crossing_tb.sv : bridge data held over both synchronizer stages
+// ============================================================================
+
+module ncm_crossing_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int         RESET_CYCLES = 8;
+  localparam int         HELD_EDGES   = 3;
+  localparam int         LEAD_BINS    = 8;
+  localparam int         STALL_LIMIT  = 200;
+  localparam int         REPORT_LIMIT = 10;
+  localparam logic [1:0] TRANS_IDLE   = 2'b00;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] AHB_REQUEST  = 2'd2;
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         hclk = 1'b0;
+  logic         hresetn;
+  logic [127:0] sym_tdata;
+  logic [12:0]  sym_tuser;
+  logic         sym_tlast;
+  logic         sym_tvalid;
+  logic         sym_tready;
+  logic [127:0] est_tdata;
+  logic [1:0]   est_tuser;
+  logic         est_tlast;
+  logic         est_tvalid;
+  logic         est_tready;
+  logic [63:0]  rpt_tdata;
+  logic         rpt_tlast;
+  logic         rpt_tvalid;
+  logic         rpt_tready;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  ncm dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Periods and jitter in ps, changed between segments
+  int core_period   = 888;
+  int fabric_period = 2500;
+  int jitter        = 0;
+
+  function automatic real half_period(int period, bit high);
+    int half;
+    int offset;
+    half   = high ? period / 2 : period - period / 2;
+    offset = jitter > 0 ? int'($urandom_range(2 * jitter)) - jitter : 0;
+    return real'(half + offset) / 1000.0;
+  endfunction
+
+  initial begin
+    forever begin
+      #(half_period(core_period, 1'b0)) clk = 1'b1;
+      #(half_period(core_period, 1'b1)) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(real'($urandom_range(fabric_period)) / 1000.0);
+    forever begin
+      #(half_period(fabric_period, 1'b0)) hclk = 1'b1;
+      #(half_period(fabric_period, 1'b1)) hclk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  int          pending   = 0;
+  int          gap       = 0;
+  int          stall     = 0;
+  int          completed = 0;
+  int          aborted   = 0;
+  int          read_errors     = 0;
+  int          response_errors = 0;
+  logic [31:0] address_wdata;
+  logic        data_active = 1'b0;
+  logic        data_write;
+  logic [11:0] data_address;
+  logic        last_write   = 1'b0;
+  logic [11:0] last_address = '0;
+  logic [31:0] last_wdata   = '0;
+
+  // Expected register contents, word addressed
+  logic [31:0] shadow [1024];
+  bit          known  [1024];
+
+  initial begin
+    for (int word = 0; word < 1024; word++) begin
+      shadow[word] = '0;
+      known[word]  = 1'b1;
+    end
+  end
+
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    if (address[11:7] == 5'b00010) begin
+      return address[2] ? 32'h0000_FFFF : 32'h01FF_0077;
+    end
+    if (address[11:4] == 8'h01) begin
+      return 32'h0000_01FF;
+    end
+    return '0;
+  endfunction
+
+  // ID, SERV_PCI and the cell table, with repeats that leave the held data unchanged
+  task automatic pick_transfer(output logic write, output logic [11:0] address,
+                               output logic [31:0] wdata);
+    int choice;
+    choice = int'($urandom_range(99));
+    write  = 1'b0;
+    wdata  = last_wdata;
+    if (choice < 15) begin
+      write   = last_write;
+      address = last_address;
+    end else if (choice < 30) begin
+      address = 12'h000;
+    end else if (choice < 85) begin
+      write   = choice < 60;
+      address = 12'h100 + 12'(4 * $urandom_range(31));
+    end else begin
+      write   = choice < 93;
+      address = 12'h010 + 12'(4 * $urandom_range(3));
+    end
+    if (write && choice >= 15) begin
+      wdata = $urandom;
+    end
+    last_write   = write;
+    last_address = address;
+    last_wdata   = wdata;
+  endtask
+
+  // Back to back half of the time, otherwise a short or long idle gap
+  function automatic int pick_gap();
+    int choice;
+    choice = int'($urandom_range(99));
+    if (choice < 50) return 0;
+    if (choice < 80) return int'($urandom_range(3, 1));
+    return int'($urandom_range(20, 4));
+  endfunction
+
+  task automatic finish_transfer();
+    logic [9:0]  word;
+    logic [31:0] expected;
+    word = data_address[11:2];
+    completed++;
+    if (hresp) begin
+      response_errors++;
+      $display("%0.3f ns: ERROR response to %h", $realtime, data_address);
+    end else if (data_write) begin
+      shadow[word] = hwdata & field_mask(data_address);
+      known[word]  = 1'b1;
+    end else if (word == 10'h000) begin
+      if (hrdata[31:8] !== 24'h4E434D) begin
+        read_errors++;
+        $display("%0.3f ns: ID read %h", $realtime, hrdata);
+      end
+    end else if (known[word]) begin
+      expected = shadow[word];
+      if (hrdata !== expected) begin
+        read_errors++;
+        $display("%0.3f ns: read of %h gave %h, expected %h", $realtime, data_address,
+                 hrdata, expected);
+      end
+    end
+  endtask
+
+  always @(posedge hclk) begin
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+
+    if (!hresetn) begin
+      // A write cut off by the reset may still land in the core
+      if (data_active) begin
+        aborted++;
+        if (data_write) known[data_address[11:2]] = 1'b0;
+      end
+      hsel        <= 1'b0;
+      htrans      <= TRANS_IDLE;
+      data_active <= 1'b0;
+      stall = 0;
+    end else if (hreadyout) begin
+      stall = 0;
+      if (data_active) finish_transfer();
+
+      data_active  <= hsel && htrans == TRANS_NONSEQ;
+      data_write   <= hwrite;
+      data_address <= haddr;
+      if (hsel && htrans == TRANS_NONSEQ && hwrite) hwdata <= address_wdata;
+
+      if (pending > 0 && gap == 0) begin
+        pick_transfer(write, address, wdata);
+        hsel          <= 1'b1;
+        htrans        <= TRANS_NONSEQ;
+        hwrite        <= write;
+        haddr         <= address;
+        address_wdata <= wdata;
+        pending--;
+        gap = pick_gap();
+      end else begin
+        hsel   <= 1'($urandom_range(1));
+        htrans <= TRANS_IDLE;
+        hwrite <= 1'b0;
+        if (gap > 0) gap--;
+      end
+    end else begin
+      stall++;
+      if (stall > STALL_LIMIT) begin
+        $fatal(1, "CROSSING FAIL hreadyout low for %0d hclk cycles at %0.3f ns", stall, $realtime);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Held data checks
+  // ==========================================================================
+
+  // Edges are counted in the active region and the held registers change
+  // in the NBA region, so an edge at the same time as a change counts as
+  // before it, as the synchronizer's first stage sees it.
+  int unsigned core_edges       = 0;
+  int unsigned core_change_edge = 0;
+  realtime     core_change_time = 0.0;
+  realtime     core_lead        = 0.0;
+  realtime     core_lead_min    = 1.0e6;
+  int          core_samples     = 0;
+  int          core_tight       = 0;
+  int          core_violations  = 0;
+  int          core_bins [LEAD_BINS];
+
+  int unsigned fabric_edges       = 0;
+  int unsigned fabric_change_edge = 0;
+  realtime     fabric_change_time = 0.0;
+  realtime     fabric_lead        = 0.0;
+  realtime     fabric_lead_min    = 1.0e6;
+  int          fabric_samples     = 0;
+  int          fabric_tight       = 0;
+  int          fabric_violations  = 0;
+  int          fabric_reset_loads = 0;
+  int          fabric_bins [LEAD_BINS];
+
+  bit checking = 1'b0;
+
+  initial begin
+    for (int bin = 0; bin < LEAD_BINS; bin++) begin
+      core_bins[bin]   = 0;
+      fabric_bins[bin] = 0;
+    end
+  end
+
+  function automatic int lead_bin(realtime lead, int period);
+    int bin;
+    bin = int'($floor(lead * 1000.0 * LEAD_BINS / period));
+    return bin < 0 ? 0 : (bin >= LEAD_BINS ? LEAD_BINS - 1 : bin);
+  endfunction
+
+  // Core side
+  always @(dut.bridge_addr or dut.bridge_write or dut.bridge_wdata) begin
+    core_change_edge = core_edges;
+    core_change_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    int unsigned held;
+    core_edges++;
+    held = core_edges - core_change_edge;
+    if (held == 1) core_lead = $realtime - core_change_time;
+    if (checking && dut.u_regs.access !== 1'b0) begin
+      core_samples++;
+      assert (dut.u_regs.access === 1'b1 && held >= HELD_EDGES) else begin
+        core_violations++;
+        if (core_violations <= REPORT_LIMIT) begin
+          $display("%0.3f ns: core sampled bridge data %0d clk edges after its change at %0.3f ns (access %b)",
+                   $realtime, held, core_change_time, dut.u_regs.access);
+        end
+      end
+      if (held == HELD_EDGES) begin
+        core_tight++;
+        core_bins[lead_bin(core_lead, core_period)]++;
+        if (core_lead < core_lead_min) core_lead_min = core_lead;
+      end
+    end
+  end
+
+  // Fabric side
+  // The fabric reset clears ack_n at once, so a transfer waiting in REQUEST
+  // loads hrdata at the next edge while bridge_rdata may still change. That
+  // value is never read, because hreadyout is forced high in the reset and
+  // the next read loads hrdata again. Such loads are counted, not checked.
+  always @(dut.bridge_rdata) begin
+    fabric_change_edge = fabric_edges;
+    fabric_change_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    int unsigned held;
+    fabric_edges++;
+    held = fabric_edges - fabric_change_edge;
+    if (held == 1) fabric_lead = $realtime - fabric_change_time;
+    if (checking && 2'(dut.u_ahb.state) == AHB_REQUEST && dut.u_ahb.ack_n !== 1'b1 &&
+        dut.hrst_sync_n === 1'b0) begin
+      fabric_reset_loads++;
+    end else if (checking && 2'(dut.u_ahb.state) == AHB_REQUEST && dut.u_ahb.ack_n !== 1'b1) begin
+      fabric_samples++;
+      assert (dut.u_ahb.ack_n === 1'b0 && held >= HELD_EDGES) else begin
+        fabric_violations++;
+        if (fabric_violations <= REPORT_LIMIT) begin
+          $display("%0.3f ns: fabric sampled bridge_rdata %0d hclk edges after its change at %0.3f ns (ack_n %b)",
+                   $realtime, held, fabric_change_time, dut.u_ahb.ack_n);
+        end
+      end
+      if (held == HELD_EDGES) begin
+        fabric_tight++;
+        fabric_bins[lead_bin(fabric_lead, fabric_period)]++;
+        if (fabric_lead < fabric_lead_min) fabric_lead_min = fabric_lead;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Segments
+  // ==========================================================================
+
+  int count_errors = 0;
+
+  // Pulses on hresetn cut transfers at random points, while the core
+  // completes the access it was given
+  task automatic fabric_resets();
+    while (pending > 0) begin
+      #(real'($urandom_range(400, 40)));
+      #(real'($urandom_range(fabric_period)) / 1000.0);
+      hresetn = 1'b0;
+      #(real'($urandom_range(3 * fabric_period, fabric_period + fabric_period / 4 + 2 * jitter)) / 1000.0);
+      hresetn = 1'b1;
+    end
+  endtask
+
+  task automatic run_segment(int core, int fabric, int jitter_ps, int transfers, bit resets);
+    int core_before;
+    int fabric_before;
+    int completed_before;
+    int aborted_before;
+
+    core_period   = core;
+    fabric_period = fabric;
+    jitter        = jitter_ps;
+    repeat (4) @(negedge hclk);
+
+    core_before      = core_samples;
+    fabric_before    = fabric_samples;
+    completed_before = completed;
+    aborted_before   = aborted;
+    pending          = transfers;
+    if (resets) begin
+      fabric_resets();
+    end
+    while (pending > 0 || htrans != TRANS_IDLE || data_active || dut.bridge_req !== 1'b0 ||
+           dut.bridge_ack_n !== 1'b1 || dut.u_ahb.ack_n !== 1'b1) begin
+      @(negedge hclk);
+    end
+    repeat (4) @(negedge hclk);
+
+    $display("clk %4d ps hclk %4d ps jitter %2d ps%s: %4d transfers, %4d core and %4d fabric samples",
+             core, fabric, jitter_ps, resets ? " resets" : "       ", completed - completed_before,
+             core_samples - core_before, fabric_samples - fabric_before);
+
+    // One access each way per transfer, unless a reset cut it off
+    if (!resets && (core_samples - core_before != completed - completed_before ||
+                    fabric_samples - fabric_before != completed - completed_before)) begin
+      count_errors++;
+      $display("sample counts differ from the %0d transfers", completed - completed_before);
+    end
+    if (resets && aborted == aborted_before) begin
+      count_errors++;
+      $display("no transfer was cut by a fabric reset");
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    sym_tdata  = '0;
+    sym_tuser  = '0;
+    sym_tlast  = 1'b0;
+    sym_tvalid = 1'b0;
+    est_tdata  = '0;
+    est_tuser  = '0;
+    est_tlast  = 1'b0;
+    est_tvalid = 1'b0;
+    rpt_tready = 1'b1;
+    hsel       = 1'b0;
+    haddr      = '0;
+    htrans     = TRANS_IDLE;
+    hwrite     = 1'b0;
+    hsize      = 3'b010;
+    hwdata     = '0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+
+    fork
+      begin
+        repeat (RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    repeat (8) @(negedge hclk);
+    checking = 1'b1;
+
+    // Both speed grades and a second near-integer ratio, each drifting by
+    // 1 ps or more a fabric cycle, then jitter, other ratios and resets
+    run_segment( 833, 2500,  0, 2000, 1'b0);
+    run_segment( 888, 2500,  0, 2000, 1'b0);
+    run_segment( 888, 2665,  0, 2000, 1'b0);
+    run_segment( 833, 2500, 15, 1000, 1'b0);
+    run_segment( 888, 2500, 15, 1000, 1'b0);
+    run_segment( 700, 2500, 10,  500, 1'b0);
+    run_segment( 961, 2500, 10,  500, 1'b0);
+    run_segment(1130, 2500, 10,  500, 1'b0);
+    run_segment( 888, 1777, 10,  500, 1'b0);
+    run_segment( 888, 3109, 10,  500, 1'b0);
+    run_segment( 888, 4321, 10,  500, 1'b0);
+    run_segment( 888,  611, 10,  500, 1'b0);
+    run_segment( 833, 2500, 15, 1000, 1'b1);
+    run_segment( 888, 2500, 15, 1000, 1'b1);
+    checking = 1'b0;
+
+    report();
+    $finish;
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  function automatic int empty_bins(int histogram [LEAD_BINS]);
+    int empty;
+    empty = 0;
+    for (int bin = 0; bin < LEAD_BINS; bin++) begin
+      if (histogram[bin] == 0) empty++;
+    end
+    return empty;
+  endfunction
+
+  function automatic string nearest(int tight, realtime lead);
+    return tight > 0 ? $sformatf("nearest change %0.0f ps before stage 1", lead * 1000.0) : "no tight case";
+  endfunction
+
+  task automatic report();
+    string counts;
+    string reasons;
+
+    $write("core tight leads by eighth of a clk period:   ");
+    for (int bin = 0; bin < LEAD_BINS; bin++) $write(" %5d", core_bins[bin]);
+    $write("\nfabric tight leads by eighth of an hclk period:");
+    for (int bin = 0; bin < LEAD_BINS; bin++) $write(" %5d", fabric_bins[bin]);
+    $write("\n");
+
+    reasons = "";
+    if (core_violations > 0 || fabric_violations > 0) reasons = {reasons, " data changed too late,"};
+    if (core_tight == 0 || fabric_tight == 0) reasons = {reasons, " no tight case,"};
+    if (empty_bins(core_bins) > 0 || empty_bins(fabric_bins) > 0) reasons = {reasons, " lead bins empty,"};
+    if (read_errors > 0 || response_errors > 0) reasons = {reasons, " bad responses,"};
+    if (count_errors > 0) reasons = {reasons, " sample counts off,"};
+
+    counts = {$sformatf("core %0d samples %0d tight %0d violations (%s), ", core_samples, core_tight,
+                        core_violations, nearest(core_tight, core_lead_min)),
+              $sformatf("fabric %0d samples %0d tight %0d violations (%s) %0d in reset, ", fabric_samples,
+                        fabric_tight, fabric_violations, nearest(fabric_tight, fabric_lead_min),
+                        fabric_reset_loads),
+              $sformatf("%0d transfers %0d read errors %0d response errors", completed, read_errors,
+                        response_errors)};
+    if (reasons != "") begin
+      $display("CROSSING FAIL %s", counts);
+      $fatal(1, "bridge crossing checks failed:%s", reasons.substr(0, reasons.len() - 2));
+    end
+    $display("CROSSING PASS %s", counts);
+  endtask
+
+  initial begin
+    #2ms;
+    $fatal(1, "CROSSING FAIL time-out at %0.3f ns", $realtime);
+  end
+
+endmodule
