@@ -263,7 +263,7 @@ rev2-views-update: rev2
 # scan shift through the changed netlist along its own chain list, SLVT
 # share, spares known by master and place, and clock skew
 rev2-signoff: rev2
-	signoff run signoff/ncm_rev2.toml --out build/signoff/rev2 -j $(THREADS)
+	signoff run signoff/ncm_rev2.toml $(SIGNOFF_FLAGS) --out build/signoff/rev2 -j $(THREADS)
 	$(MAKE) --no-print-directory rev2-checks
 
 rev2-checks: | build
@@ -290,8 +290,16 @@ G1200_PATCHES = $(REV2_PATCHES) $(sort $(wildcard g1200/*.patch))
 G1200_MAKE    = $(MAKE) --no-print-directory GRADE=1200 DESIGN_JSON=$(G1200_DIR)/design.json \
 	SYNTH_DIR=$(G1200_DIR)/synth PNR_DIR=$(G1200_PNR) STAMP_DIR=$(G1200_DIR)/stamps
 
+# The bench and the workload run at the grade's clock
+G1200_PERIOD_NS := $(shell awk '$$2 == "core_period" { print $$3 / 1000 }' flow/settings_1200.tcl)
+
 g1200-sources: | build
 	@$(call patched_sources,$(G1200_DIR),$(G1200_PATCHES))
+	@python3 -c 'import json; path = "$(G1200_DIR)/design.json"; design = json.load(open(path)); \
+	    clock = next(clock for clock in design["clocks"] if clock["port"] == "clk"); \
+	    clock["period_ns"] = clock["target_ns"] = $(G1200_PERIOD_NS); \
+	    design["bench"]["plusargs"] = [run + " +period_ns=$(G1200_PERIOD_NS)" for run in design["bench"]["plusargs"]]; \
+	    json.dump(design, open(path, "w"), indent=2)'
 
 g1200-place: g1200-sources
 	$(G1200_MAKE) place
@@ -323,7 +331,7 @@ g1200-views-update: g1200
 
 # Sign-off of the grade, then the project's own checks on its routed layout
 g1200-signoff: g1200
-	signoff run signoff/ncm_1200.toml --out build/signoff/g1200 -j $(THREADS)
+	signoff run signoff/ncm_1200.toml $(SIGNOFF_FLAGS) --out build/signoff/g1200 -j $(THREADS)
 	$(MAKE) --no-print-directory g1200-checks
 	$(G1200_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200/power/instances.tsv
 
@@ -334,8 +342,8 @@ g1200-checks: | build
 	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(tr "\n" " " < $(G1200_DIR)/synth/files.f)" RESET_X_DIR=$(G1200_DIR)/reset_x
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(G1200_PNR)/views/ncm.v \
 	    SCAN_REPORT=$(G1200_PNR)/views/ncm_scan_chains.txt SCAN_DIR=$(G1200_DIR)/scan_shift
-	$(MAKE) --no-print-directory vt-mix GRADE=1200 VT_MIX_INPUT=$(G1200_PNR)/5_finish.def
-	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(G1200_PNR)/5_finish.def SPARE_REACH_FLAGS=--all-free
+	$(G1200_MAKE) vt-mix VT_MIX_INPUT=$(G1200_PNR)/5_finish.def
+	$(G1200_MAKE) spare-reach SPARE_REACH_INPUT=$(G1200_PNR)/5_finish.def SPARE_REACH_FLAGS=--all-free
 	$(call layout_env,$(G1200_PNR)) GRADE=1200 DEF=$(G1200_PNR)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl \
 	    > $(G1200_PNR)/clock_skew.log 2>&1 || { tail -20 $(G1200_PNR)/clock_skew.log; exit 1; }
 	tail -1 $(G1200_PNR)/clock_skew.log
@@ -345,6 +353,8 @@ g1200-checks: | build
 # Checks
 # -----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--release judges the release bars in the same runs
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG = signoff/ncm.toml
 SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/ncm.limits.toml design.json constraints/func.sdc constraints/shift.sdc
 CI_ONLY       ?= lock,design,bench,coverage,mutants
@@ -369,15 +379,39 @@ signoff-sources: | build
 # block (the clock skew is checked in the cts stage and the symbol time by
 # the bench's goal), and the reports of hold buffers, leakage and clock
 # gating
-signoff: finish views limits | build
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+signoff: | build
+	$(MAKE) --no-print-directory -j 2 signoff-layouts-1125 g1200
+	$(MAKE) --no-print-directory -j 3 signoff-run-ncm signoff-run-rev2 signoff-run-g1200
 	$(MAKE) --no-print-directory check reset-x
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(PNR_DIR)/views/ncm.v SCAN_DIR=build/scan_shift_final
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(PNR_DIR)/5_finish.def SPARE_REACH_FLAGS=--all-free
 	$(MAKE) --no-print-directory reports
-	$(MAKE) --no-print-directory rev2-signoff
-	$(MAKE) --no-print-directory g1200-signoff
+	$(MAKE) --no-print-directory rev2-checks
+	$(MAKE) --no-print-directory g1200-checks
+	$(G1200_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200/power/instances.tsv
+
+# The layouts of grade 1125, revision 2 after revision 1
+signoff-layouts-1125: | build
+	$(MAKE) --no-print-directory finish views limits
+	$(MAKE) --no-print-directory rev2
+
+# The three sign-off runs go side by side, each with a share of the cores.
+# Each log stands beside its run's folder, and its failures and verdict are
+# printed.
+SIGNOFF_JOBS ?= 5
+signoff_run = mkdir -p build/signoff && set -o pipefail && \
+	signoff run $(1) $(SIGNOFF_FLAGS) --out build/signoff/$(2) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(2).log \
+	    | grep -E '^(FAIL|SIGNOFF|figures:)'
+
+signoff-run-ncm: | build
+	$(call signoff_run,$(SIGNOFF_CONFIG),full)
+
+signoff-run-rev2: | build
+	$(call signoff_run,signoff/ncm_rev2.toml,rev2)
+
+signoff-run-g1200: | build
+	$(call signoff_run,signoff/ncm_1200.toml,g1200)
 
 # -----------------------------------------------------------------------------
 # Reports on the routed block
@@ -437,6 +471,14 @@ image-final: finish
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(PNR_DIR)/5_finish_image.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/5_finish_image.log; exit 1; }
 	convert $(PNR_DIR)/5_finish.png -resize 800x -colors 64 doc/layout.png
+
+# The picture of grade 1200 in the README, from its routed block
+image-g1200: g1200
+	@rm -f $(G1200_PNR)/5_finish.png
+	QT_QPA_PLATFORM=offscreen DEF=$(G1200_PNR)/5_finish.def IMAGE=$(CURDIR)/$(G1200_PNR)/5_finish.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(G1200_PNR)/5_finish_image.log 2>&1 \
+	    || { tail -20 $(G1200_PNR)/5_finish_image.log; exit 1; }
+	convert $(G1200_PNR)/5_finish.png -resize 800x -colors 64 doc/g1200.png
 
 # The spare clusters, highlighted over the routed block's cells
 image-spares: finish
@@ -528,4 +570,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log build/mutant_proof_seq.log
 
-.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks g1200-sources g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks early check signoff-sources signoff reports timer-correlation image image-final image-spares image-rev2 ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks signoff-layouts-1125 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 g1200-sources g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks early check signoff-sources signoff reports timer-correlation image image-final image-g1200 image-spares image-rev2 ci clean

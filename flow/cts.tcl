@@ -227,7 +227,9 @@ foreach {iterm port} $sram_clocks {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+    set macro_name [string map {\\ ""} [[$iterm getInst] getName]]
+    set levels_up [expr {$macro_name in $sram_clocks_beside_leaf ? 0 : $sram_clock_levels_up}]
+    for {set level 0} {$level < $levels_up} {incr level} {
         set parent NULL
         foreach driver [$feed getITerms] {
             if {[$driver isOutputSignal]} {
@@ -247,7 +249,7 @@ foreach {iterm port} $sram_clocks {
     $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM clock %-44s fed from %s" [[$iterm getInst] getName] [$feed getName]]
+    puts [format "SRAM clock %-44s fed from %s, %d levels above the leaf" [[$iterm getInst] getName] [$feed getName] $levels_up]
     incr index
 }
 global_connect

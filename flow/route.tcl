@@ -77,10 +77,11 @@ if {$setup_wns < $route_setup_margin_ps} {
 
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin_ps
-set_dont_use $hold_cells
 if {$route_hold_slew_repair} {
     repair_design -slew_margin $route_hold_slew_margin
+    repair_timing -hold -hold_margin $route_hold_margin_ps
 }
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 

@@ -51,6 +51,7 @@ set clock_max_skew_ps    30
 # spare. One level further up the tree, the SRAM clock comes close to the
 # leaves' own arrival.
 set sram_clock_levels_up 1
+set sram_clocks_beside_leaf {}
 
 # Repair stops once every path has its margin, and the slowest capture adder
 # then came out of routing about 20 ps above zero. The wider margin buys 20 ps

@@ -50,9 +50,11 @@ set clock_max_skew_ps    30
 
 # One level up the tree, the first layout clocked u_fstate.g_macro[2] 36 ps
 # ahead of every register, and the core skew came to 86.3 ps against 80
-# (3_cts_skew.log). Fed beside the leaf, the SRAMs clock within the registers'
-# spread, for more hold buffers on their write data.
-set sram_clock_levels_up 0
+# (3_cts_skew.log). That SRAM is fed beside its leaf. With all eight fed
+# there, skew was 69.0 ps, but the SRAMs clocked late and their write data
+# took 2,841 hold buffers against grade 1125's 1,879.
+set sram_clock_levels_up 1
+set sram_clocks_beside_leaf {u_fstate.g_macro[2].u_sram.u_macro}
 
 # Repair stops once every path has its margin, and the slowest capture adder
 # then came out of routing about 20 ps above zero. The wider margin buys 20 ps
@@ -77,7 +79,8 @@ set route_wns_floor_ps    -15.0
 # Hold repair on global routes put HB1xp67 cells on SRAM write-data nets that
 # reach two macros (hold7049, hold7050), whose slew came to 365 ps against
 # 320 on extracted wires (5_finish_timing.rpt). Slew is repaired after hold,
-# with a margin for the extracted wires.
+# with a margin for the extracted wires, and hold again, since the resized
+# drivers left 27 endpoints up to 5.8 ps short of hold on extracted wires.
 set route_hold_slew_repair 1
 set route_hold_slew_margin 20
 set route_hold_floor_ps   -5.0
@@ -87,8 +90,11 @@ set route_hold_floor_ps   -5.0
 # -----------------------------------------------------------------------------
 
 # Setup slack kept at the slow corner on extracted wires. The floors are the
-# grade's margins over sign-off, +10 ps of setup and +8 ps of hold, and 3 ps
-# for the distance between the flow's timer and sign-off's.
+# grade's margins over sign-off, +10 ps of setup and +8 ps of hold, and the
+# distance between the flow's timer and sign-off's on the grade's first
+# layout (1.2 ps of hold). Recovery costs up to 2 ps of hold on paths that
+# it does not touch: a swapped load of a flip-flop's output has a smaller
+# input pin, and the scan hop from that output gets faster.
 set recovery_margin_ps   32.0
 set eco_wns_floor_ps     13.0
-set eco_hold_floor_ps    11.0
+set eco_hold_floor_ps    10.0
