@@ -37,16 +37,22 @@ report_slacks $scenes
 # Clock gates and clock buffers stay LVT for the tree's slew and skew, and the
 # cells between rpt_tready and the clock-gate enables stay LVT as the
 # specification asks of the pipe_en tree.
+proc kept_name {inst} {
+    global recovery_keeps_every_clock_cell
+    set name [$inst getName]
+    return [expr {$recovery_keeps_every_clock_cell ? [string map {\\ ""} $name] : $name}]
+}
+
 set kept [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-        dict set kept [$inst getName] 1
+        dict set kept [kept_name $inst] 1
         continue
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            dict set kept [$inst getName] 1
+            dict set kept [kept_name $inst] 1
         }
     }
 }

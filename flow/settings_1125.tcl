@@ -86,3 +86,8 @@ set route_hold_floor_ps   -5.0
 set recovery_margin_ps   32.0
 set eco_wns_floor_ps     25.0
 set eco_hold_floor_ps    8.0
+
+# The database escapes the brackets of names in generate blocks and the
+# timer does not, so as released the recovery also swaps the clock gates
+# inside generate blocks (88 of its 474 went to RVT)
+set recovery_keeps_every_clock_cell 0

@@ -98,3 +98,8 @@ set route_hold_floor_ps   -5.0
 set recovery_margin_ps   32.0
 set eco_wns_floor_ps     13.0
 set eco_hold_floor_ps    10.0
+
+# Every clock gate and clock buffer stays LVT. Recovery by the database's
+# escaped names swapped 84 of 465 clock gates to RVT, and sign-off
+# read 61.9 ps of clock slew at TT behind an ICGx5 in RVT, against 60 ps.
+set recovery_keeps_every_clock_cell 1
