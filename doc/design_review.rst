@@ -14,8 +14,12 @@ working concrete cases through it. Every finding below was fixed in the
 specification before the RTL was written. A second set of cases (R2) was
 taken after the specification was written. Findings DR-14 to DR-16 were
 taken on the plan for revision 2, a change of function in metal on the
-spares of release 1.2, before its change list was written. The cover column names the
-testbench run (``+test=NAME``) or the layout run that shows the case.
+spares of release 1.2, before its change list was written. Findings DR-17
+to DR-21 were taken on the plan for speed grade 1200, which was first
+written for 1.25 GHz with the stream budgets scaled to the period, and moved
+it to 1.2 GHz with the budgets of the specification kept. The cover column
+names the testbench run (``+test=NAME``) or the layout run that shows the
+case.
 
 2 Findings
 ==========
@@ -127,3 +131,28 @@ and the cover.
      - The spare check finds spares by name, so a cluster whose flip-flop takes the name of a new register counts as incomplete, and the frozen figures may count a renamed spare as a cell removed and one added.
      - Spares are known by master and place against the start layout, and a renamed spare counts as a used spare of its cluster. The frozen goals bound each figure at the count that the change list predicts.
      - The spare check on the revision-2 DEF and its failing case in ``tests/cases`` (run 016). The goals of the revision-2 configuration, and a stray change that fails them (runs 016, 017).
+   * - DR-17
+     - high
+     - The constraints bound every AHB-Lite crossing by one core period with clock latency ignored. Release 1.1 timed ``u_regs.bridge_rdata[4]`` at 805 ps arrival against 863 ps required, so at a faster clock the held-data paths miss, although they are sampled only after a two-stage synchronizer.
+     - Grade 1200 bounds the held address, write data and read data by two periods of the sampling clock less 160 ps of skew, and the synchronizer inputs by one period of their capturing clock (specification, Section 7.4). Grade 1125 keeps its released bounds.
+     - The grade's sign-off with the derived bounds (runs 019, 020). The crossing bench ``tests/crossing`` on the grade's RTL checks at every sample that the data changed at least three sampling edges before, covers the case where they change within one period of the first stage's edge, and fails on a one-stage synchronizer (``make crossing-fault``).
+   * - DR-18
+     - high
+     - Stream budgets scaled with the period (45% and 40% of it) relax the requirements, because the neighbors' clock-to-output delays and the top-level wires do not shrink.
+     - The grade keeps 400 ps (``sym_*``, ``est_*``) and 355 ps (``rpt_*``) in nanoseconds, and the ``pipe_en`` budget is derived from them (339 ps).
+     - The locked limits of ``ncm_1200``, which sign-off's sdc check holds the grade's constraints to (runs 019, 020).
+   * - DR-19
+     - high
+     - ``est_tready`` was sign-off's worst endpoint (+34.0 ps), and ``rpt_tready`` to the clock-gate enables took 336 ps at the first placement. Neither path can be pipelined.
+     - Both are the grade's first risks, judged at placement and after routing, with the enable tree in LVT and the reset gating placed by the timing-driven placer at the stream pins.
+     - The risk-path tables of the grade's placement (run 018), routed layout (run 019) and release (run 020).
+   * - DR-20
+     - high
+     - An edit of ``rtl/`` reruns grade 1125's synthesis and breaks revision 2's start checksum, and sign-off elaborates the top with default parameters, so the grade's bench, coverage and mutants would judge grade 1125's logic.
+     - ``rtl/`` stays as released. The grade's sources are a copy with revision 2's patches and any patch of the grade's own (``g1200/``), with a generated design description that sign-off reads.
+     - ``make signoff`` from a clean clone rebuilds release 1.2's routed DEF and netlist to ``eco/start.sha1`` (run 020). The grade's bench, coverage and mutants run on the patched copy (runs 019, 020).
+   * - DR-21
+     - high
+     - The bench compares the cycle counters exactly with the model, so a pipeline stage added for the grade fails it although the 1,800-cycle bound holds.
+     - A change for the grade keeps every cycle count. The grade's first layout closed on revision 2's RTL unchanged, so no patch of its own exists.
+     - The locked bench's workload on the grade's RTL and netlists gives 1,722 cycles for 16 cells (runs 019, 020).

@@ -16,7 +16,8 @@ enabled cell of the cell table over a 25-RB measurement bandwidth. One
 instance is time-shared across up to four component carriers.
 
 The block is one hard macro in ASAP7. The core clock ``clk`` runs at
-1.125 GHz (0.888 ns) at the SS corner (0.63 V, 100 C). The register interface
+1.125 GHz (0.888 ns) at the SS corner (0.63 V, 100 C), and at 1.2 GHz
+(0.833 ns) in speed grade 1200 (Section 10.12). The register interface
 runs on the fabric clock ``hclk`` at 400 MHz, asynchronous to ``clk``. The
 block holds eight ``fakeram_256x128`` single-port SRAMs and about 50,000
 standard cells.
@@ -1054,6 +1055,50 @@ path 30 ps of its 35 ps slack. The inverted ``rpt_tready`` also feeds
 ``pipe_en``, so the 30 um wire to c31 hangs on a spare buffer beside its
 inverter. The abstract and the SDC of revision 2 equal those of release
 1.2.
+
+10.12 Speed grade 1200
+----------------------
+
+Speed grade 1200 is revision 2's function built from its RTL at 1.2 GHz
+(0.833 ns at SS, 0.63 V, 100 C) on base layers of its own, under the
+released abstract. Grade 1125 (releases 1.0 to 1.3) stays as released. The
+port budgets of Section 10.2 stay in nanoseconds, and the bench's cycle
+counts are those of grade 1125, so a symbol of 16 cells takes 1,722 cycles,
+1.43 us at the grade's clock.
+
+Each grade has one settings file (``flow/settings_1125.tcl``,
+``flow/settings_1200.tcl``) with the period, the crossing bounds of Section
+7.4, the Vt flavours and SLVT cap, the repair margins and floors and the
+clock-tree targets. The constraints, synthesis and every layout stage read
+the file that ``GRADE`` names. The differences are listed below.
+
+.. table:: Settings that differ between the grades
+
+   ==================================  ================================  =========================================================
+   Setting                             Grade 1125                        Grade 1200
+   ==================================  ================================  =========================================================
+   Core period                         888 ps                            833 ps
+   Crossing bounds                     one core period                   Section 7.4
+   SRAM clock buffer feed              one level above the leaf          the same, but beside the leaf for ``u_fstate.g_macro[2]``
+   After hold repair on global routes  nothing                           slew repair with a 20% margin, then hold repair again
+   Vt recovery floors                  +25 ps setup, +8 ps hold          +13 ps setup, +10 ps hold
+   Clock cells in Vt recovery          gates in generate blocks swapped  every clock gate and buffer kept in LVT
+   ==================================  ================================  =========================================================
+
+The sources of the grade are a copy of the released RTL, model and bench
+with revision 2's patches and any patch of the grade's own (``g1200/``),
+and a generated design description points sign-off at them. The floorplan,
+pins, macro row and spare lattice are those of grade 1125. The grade's
+first tree clocked ``u_fstate.g_macro[2]``, whose buffer hung one level
+above its leaf on a net high in the tree, 36 ps ahead of every register,
+and the core skew came to 86.3 ps, so that SRAM's buffer is fed beside its
+leaf. Hold repair on global routes left two hold buffers on write-data nets
+that reach two SRAMs at 357 ps of slew against 320, so slew is repaired
+after hold with a margin and hold is repaired again. Vt recovery costs up
+to 2 ps of hold on scan hops whose launching flip-flop drives swapped
+loads, whose RVT input pins are smaller, and grade 1125's recovery swapped
+clock gates in generate blocks to RVT, which gave grade 1200 61.9 ps of
+clock slew at TT against 60 (run 019).
 
 11 Sizing
 ==========
