@@ -13,6 +13,20 @@ ncm,setup_slack_ns,0.032923
 ncm,synth_cells,41531
 ncm,timed_endpoints,51405
 ncm,wire_length_um,288098
+ncm_1200,bench_symbol_cycles,1722
+ncm_1200,cell_area_um2,6965.49
+ncm_1200,core_area_um2,38070.9
+ncm_1200,die_area_um2,38970.7
+ncm_1200,excepted_endpoints,5749
+ncm_1200,exceptions,18
+ncm_1200,hold_slack_ns,0.010702
+ncm_1200,max_delays_ns,24.679
+ncm_1200,period_ns,0.833
+ncm_1200,power_mw,75.2225
+ncm_1200,setup_slack_ns,0.034877
+ncm_1200,synth_cells,41655
+ncm_1200,timed_endpoints,51388
+ncm_1200,wire_length_um,286491
 ncm_eco_trial,bench_symbol_cycles,1722
 ncm_eco_trial,cell_area_um2,6951.03
 ncm_eco_trial,core_area_um2,38070.9

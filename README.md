@@ -4,7 +4,8 @@ Buckbean-NCM (`ncm`) is the LTE neighbor-cell measurement engine of a handset
 modem. It takes the FFT output of four receive antennas, removes the serving
 cell's reference signal, and reports RSRP and RSRQ of up to 16 neighbor cells
 over a 25-RB measurement bandwidth. It is one hard macro in ASAP7 with a core
-clock of 1.125 GHz, an AHB-Lite register port at 400 MHz, eight
+clock of 1.125 GHz (1.2 GHz in speed grade 1200), an AHB-Lite register port
+at 400 MHz, eight
 `fakeram_256x128` SRAMs and 41,539 standard cells at synthesis (46,844
 after scan, clock tree, repair and the Vt recovery, without taps, 720 of
 them spare cells), in a 279.18 x 139.59 um outline with its north-west
@@ -306,13 +307,13 @@ abstract and rebuilds the other views.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM simulation model |
-| `tests/` | four-state reset, scan shift and restart flag benches, the induction proof of a surviving mutant, failure cases of the checks |
-| `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages (floorplan with spare clusters, place, cts, route, eco, finish, views, metal-only change) and their settings |
+| `tests/` | four-state reset, scan shift, restart flag and bridge crossing benches, the induction proof of a surviving mutant, failure cases of the checks |
+| `constraints/` | SDC of the modes `func` and `shift`, which take the period and crossing bounds of the speed grade |
+| `flow/` | layout stages (floorplan with spare clusters, place, cts, route, eco, finish, views, metal-only change), their settings, and the settings of each speed grade (`settings_1125.tcl`, `settings_1200.tcl`) |
 | `tools/` | synthesis, equivalence and simulation commands, tool versions |
-| `scripts/` | the project's own checks and reports (floorplan and scan, skew, Vt mix, spare reach, views, limits, hold buffers, leakage, clock gating, timer correlation, pictures) |
-| `signoff/` | sign-off configurations of the block, of revision 2 and of the metal-only trial, locked limits |
-| `views/` | committed text views for integration, written by `make views`, and revision 2's own under `views/rev2/` |
+| `scripts/` | the project's own checks and reports (floorplan and scan, skew, Vt mix, spare reach, views, limits, worst paths, hold buffers, leakage, clock gating, timer correlation, pictures) |
+| `signoff/` | sign-off configurations of the block, of revision 2, of the metal-only trial and of speed grade 1200, locked limits |
+| `views/` | committed text views for integration, written by `make views`, revision 2's own under `views/rev2/` and grade 1200's under `views/g1200/` |
 | `doc/` | specification, interface, integration notes, review table, layout pictures |
 | `runs/` | run table, records and recorded sign-off figures |
 | `eco/` | change lists of metal-only changes (the trial, revision 2), revision 2's patches of the RTL, model and testbench, and the SHA-1 of the released layout |
@@ -335,8 +336,11 @@ equivalence proof of the synthesized netlist against the RTL,
 `signoff run --early` on the placed DEF, the floorplan and scan check, the
 SLVT share, the spare reach, the four-state reset simulation, the restart
 bench, the scan shift through all eight chains, revision 2's patched bench
-on its patched RTL (which fails when a patch no longer applies), and the
-proof of mutant 14 (`make mutant-proof`).
+on its patched RTL (which fails when a patch no longer applies), the
+proof of mutant 14 (`make mutant-proof`), and for speed grade 1200 the
+same sign-off groups on its sources, the flow through placement with
+`signoff run --early`, the bridge crossing bench on its RTL, and the
+crossing bench's failing case (`make crossing-fault`).
 
 The hand-off commands are
 
@@ -344,6 +348,7 @@ The hand-off commands are
     make signoff     # RTL to GDS, views, limits report, sign-off, the project's own checks and reports
     make eco-trial   # the trial of metal-only changes on the routed block, and its sign-off
     make rev2        # revision 2 on the released layout, with its views
+    make g1200       # speed grade 1200 from revision 2's sources, with its views and limits
 
 `make views` writes into `build/pnr/views/` and checks each view.
 `make views-update` copies the text views into `views/` after a layout
@@ -351,10 +356,14 @@ change. `make signoff` rebuilds every stage whose inputs changed, writes
 the limits report (`make limits`: worst paths, electrical margins, clock
 slew and insertion delay by corner and mode), runs the whole sign-off and
 then the project's own checks and `make reports` (hold buffers by padded
-path, leakage at TT and SS 100 C, clock-gate coverage and clock power),
-and last `make rev2-signoff`, which runs revision 2's configuration and
-the same own checks on it. The thread count is pinned to 8, with which
-the layout repeats bit for bit. The block is one level, so there is no flat
+path, leakage at TT and SS 100 C, clock-gate coverage and clock power).
+It builds the layouts of grade 1125 (with revision 2) and of grade 1200
+side by side, runs the sign-off of `ncm`, `ncm_rev2` and `ncm_1200` side by
+side with 5 jobs each (`SIGNOFF_JOBS`), then the own checks of each.
+`SIGNOFF_FLAGS=--release` judges the release bars in the same runs. The
+thread count of the layouts is pinned to 8, with which they repeat bit for
+bit. `make worst-paths` writes the worst setup and hold paths and the risk
+paths of a layout as tables. The block is one level, so there is no flat
 timing across a hierarchy. `make image-final` redraws the picture above
 and `make image-spares` the picture of the spare clusters
 (`doc/spares.png`).
