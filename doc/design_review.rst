@@ -144,7 +144,7 @@ and the cover.
    * - DR-19
      - high
      - ``est_tready`` was sign-off's worst endpoint (+34.0 ps), and ``rpt_tready`` to the clock-gate enables took 336 ps at the first placement. Neither path can be pipelined.
-     - Both are the grade's first risks, judged at placement and after routing, with the enable tree in LVT and the reset gating placed by the timing-driven placer at the stream pins.
+     - Both are the grade's first risks, judged at placement and after routing. The enable tree stays in LVT, and the timing-driven placer puts the output gates of the reset gating within 11 um of the stream pins. The M6 and M7 rule and a hand placement of the gating were not applied, since the routed paths keep +80.3 ps and +35.2 ps at SS and no report of the grade shows them short.
      - The risk-path tables of the grade's placement (run 018), routed layout (run 019) and release (run 020).
    * - DR-20
      - high

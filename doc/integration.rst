@@ -453,3 +453,67 @@ equal to it.
 Chain 6 of revision 2 holds 1,349 flip-flops against 1,347, since the two
 ``SAT`` registers join it ahead of ``bridge_rdata[0]``. A tester's scan
 patterns therefore differ between the revisions.
+
+11 Speed grades
+===============
+
+The block comes in two speed grades with one footprint. Grade 1125 is
+revision 1 (release 1.2) or revision 2 (release 1.3). Grade 1200 has
+revision 2's function, built from its RTL on base layers of its own, and
+its core clock may run at 1.2 GHz. Both grades of revision 2 read
+0x4E434D02 at ``ID`` and behave alike at every port and register, cycle for
+cycle. Firmware therefore cannot tell the grades apart, and the grade of a
+part is known from the views that the top level was built with.
+
+The clock limits of each part are listed below, at SS (0.63 V, 100 C).
+
+.. table:: Clock limits by grade
+
+   =====================  ===============  ===============  ==============
+   Clock                  Grade 1125       Grade 1200       Mode
+   =====================  ===============  ===============  ==============
+   ``clk``                1.125 GHz        1.2 GHz          func
+   ``hclk``               400 MHz          400 MHz          func
+   ``clk``, ``hclk``      100 MHz          100 MHz          shift
+   =====================  ===============  ===============  ==============
+
+The port budgets of Section 2 hold for both grades in nanoseconds, so the
+top level needs no new budget for the faster grade. Its own stream logic
+must, however, meet the shorter core period. A symbol of 16 cells takes
+1,722 cycles in either grade, 1.53 us at 1.125 GHz and 1.43 us at
+1.2 GHz. The crossings inside the block are bounded differently
+(specification, Section 7.4), which the top level does not see.
+
+The views that belong to each grade are listed below. The abstract is one
+file, and sign-off holds each grade's built abstract equal to it.
+
+.. table:: Views by grade
+
+   ===================  =====================================  ================================
+   View                 Grade 1125, revision 2                 Grade 1200
+   ===================  =====================================  ================================
+   Abstract             ``views/ncm.lef``                      ``views/ncm.lef``
+   SDC, both modes      ``views/ncm_func.sdc``,                ``views/g1200/ncm_func.sdc``,
+                        ``views/ncm_shift.sdc``                ``views/g1200/ncm_shift.sdc``
+   Timing models        ``views/rev2/ncm_SS.lib``,             ``views/g1200/ncm_SS.lib``,
+                        ``ncm_TT.lib``, ``ncm_FF.lib``         ``ncm_TT.lib``, ``ncm_FF.lib``
+   Chain list           ``views/rev2/ncm_scan_chains.txt``     ``views/g1200/ncm_scan_chains.txt``
+   GDS, netlist, SPEF   ``build/eco_rev2`` (``make rev2``)     ``build/g1200/pnr`` (``make g1200``)
+   ===================  =====================================  ================================
+
+The clock tree of grade 1200 is shallower. Its insertion delay from ``clk``
+to the registers is 209 to 292 ps at SS and 124 to 173 ps at FF (``make
+limits``, run 020), against 278 to 365 ps and 162 to 214 ps in grade 1125
+(run 017). The hold that the stream inputs ask after the ``clk`` edge at
+the pin is therefore smaller, at most 107 ps over the tables of the SS
+model against 194 ps in grade 1125, so a top level that holds its streams
+for grade 1125 also meets grade 1200. The chains of grade 1200 hold 1,346
+or 1,347 flip-flops on each of the seven chains of ``clk`` and 84 on
+``hclk``, and their order differs from grade 1125's, so a tester's scan
+patterns differ between the grades as they do between the revisions.
+
+Grade 1200 draws 75.22 mW at the workload (TT, run 019), 23.17 mW of it
+outside the SRAMs, against 72.46 and 22.04 mW in grade 1125
+revision 2 (run 017), and its static drop is 1.54% (grade 1125
+1.26%), both estimates that rest on the SRAMs' typical-only views. The
+supply and the M9 pins of Section 4 serve both grades.

@@ -25,11 +25,14 @@ and capture's ``u_r2`` (-6.4 ps). Its Vt mix was 16.3% LVT, 67.5% RVT and
 The placement stage, with scan flip-flops, the clock gates, the 5% derates
 and the uncertainty in and ideal clocks, met setup after repair at its
 40 ps margin. Sizing and 15.3% SLVT closed every path, so the grade needs
-no patch of its own. The reset gating that synthesis had sized with an
-OAI222xp33 driving four pins was rebuilt and sized by repair, and the
-timing-driven placer put its output gates 8 um (``sym_tready``) and 11 um
-(``est_tready``) from their pins, with the reset branch buffered north from
-the ``rst_n`` pin. Lines of the stage's report::
+no patch of its own. The timing-driven placer put the output gates of the
+reset gating 8 um (``sym_tready``) and 11 um (``est_tready``) from their
+pins, and repair buffered the branches to them. The shared term, the
+OAI222xp33 that synthesis had found slow, stays at x = 224 um beside the
+report unit, with the reset branch buffered north from the ``rst_n`` pin.
+The gating was not placed by hand, since the path keeps +107 ps here and
+no later report of the grade shows it short (run 019). Lines of the
+stage's report::
 
     wns max 0.00
     tns max 0.00

@@ -22,7 +22,10 @@ and its sign-off is the row 014 T, the trial rebuilt from the build of
 run 014. Record 015 rebuilds the Liberty models of run 014's layout, so it
 has no row. Row 016 gives the flow's timer on revision 2's changed layout
 and 016 R its recorded sign-off. In run 017, R2 is revision 2 and T the
-trial, both rebuilt with the block.
+trial, both rebuilt with the block. Runs 018 to 020 are speed grade 1200
+at 0.833 ns, whose placement is timed with ideal clocks; rows 019 B and
+019 G are the sign-off of two of its layouts (record 019), and in run 020
+R2 is revision 2 and G grade 1200, all three rebuilt together.
 
 .. table:: Runs
 
@@ -49,4 +52,10 @@ trial, both rebuilt with the block.
    017-release-1.3        sign-off    +32.9      0           +10.6      0         0       0         6,951
    017-release-1.3 R2     sign-off    +32.9      0           +10.6      n/a       0       0         6,951
    017-release-1.3 T      sign-off    +30.6      0           +10.6      n/a       0       0         6,951
+   018-g1200-placement    placement   +28.4      0           +5.5       75        n/a     n/a       6,643
+   019-g1200-route B      sign-off    +34.7      0           +13.3      0         0       0         6,997
+   019-g1200-route G      sign-off    +34.9      0           +10.7      0         0       0         6,966
+   020-release-1.4        sign-off    +32.9      0           +10.6      0         0       0         6,951
+   020-release-1.4 R2     sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   020-release-1.4 G      sign-off    +34.9      0           +10.7      0         0       0         6,966
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========

@@ -13,18 +13,23 @@ corner notched (97.74 x 55.89 um) for the FFT's output buffer.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off, release 1.3.** The block has two revisions on one
-footprint. Revision 1 is the layout of release 1.2, and its hand-off views
-are those under `views/`. Revision 2 (`ID` 0x4E434D02, `STATUS.SAT`) is
-built in metal and vias on the spares of that layout, and its own views are
-under `views/rev2/` (timing models and chain list; abstract and SDC are
-shared). One `make signoff` from a clean clone of commit `16c0eff`
-rebuilt both and gave `SIGNOFF PASS ncm` and `SIGNOFF PASS ncm_rev2`, the
-project's own checks passed on both, and `signoff run --release` passed on
-both configurations (run 017, `runs/017-release-1.3.rst`). Every target of
-the specification is met on both revisions. Leakage at TT, a target of
-release 1.1, is still not met and stands in `signoff/pending`. SRAM timing
-and power rest on the kit's typical-only `fakeram_256x128` views, so the
+**Status: signed off, release 1.4.** The block has two speed grades on one
+footprint. Grade 1125 has two revisions: revision 1 is the layout of
+release 1.2, with the hand-off views under `views/`, and revision 2 (`ID`
+0x4E434D02, `STATUS.SAT`) is built in metal and vias on its spares, with
+its own timing models and chain list under `views/rev2/` (abstract and SDC
+shared). Grade 1200 is revision 2's function built from RTL at 1.2 GHz on
+base layers of its own, with its timing models, SDC and chain list under
+`views/g1200/` and the shared abstract `views/ncm.lef`. One `make signoff`
+from a clean clone of commit `1dd5062` rebuilt all three and gave `SIGNOFF
+PASS ncm`, `SIGNOFF PASS ncm_rev2` and `SIGNOFF PASS ncm_1200`, with the
+release bars judged (`--release`), and the project's own checks passed on
+each (run 020, `runs/020-release-1.4.rst`). Releases 1.0 to 1.3 stay at
+their commits (`9f8f20e`, `8998f65`, `441086a`, `e61b1ad`), and grade 1125
+rebuilds release 1.2's layout bit for bit. Every target of the
+specification is met on both grades. Leakage at TT, a target of release
+1.1, is still not met and stands in `signoff/pending`. SRAM timing and
+power rest on the kit's typical-only `fakeram_256x128` views, so the
 figures that involve the macros are estimates.
 
 ## Targets and results
@@ -53,6 +58,102 @@ revision 2's are in the next section.
 | Router violations | 0 | 0 | 014, `441086a` | route stage |
 | Coverage, mutants | 90% / 26 of 30, 14 of 20 | 99.3% lines, 98.8% branches / 29 of 30 (28 by the design's bench alone), 19 of 20 | 014, `441086a` | sign-off coverage, mutants |
 | Power, workload run (estimate) | none | 72.5 mW | 014, `441086a` | sign-off power |
+
+## Release 1.4
+
+Release 1.4 adds speed grade 1200 for the premium handset: revision 2's
+function (`ID` 0x4E434D02, `STATUS.SAT`) built from its RTL at 1.2 GHz, on
+base layers of its own and under the released abstract, so that the
+modem's top level takes either grade into the same place. Grade 1125
+(releases 1.0 to 1.3) stays as released: `rtl/`, the bench, the model and
+revision 2's patches are unchanged, and `make signoff` still rebuilds
+release 1.2's routed DEF and netlist to `eco/start.sha1`. Each grade has
+one settings file, `flow/settings_1125.tcl` and `flow/settings_1200.tcl`,
+which the constraints, synthesis and every layout stage read, and grade
+1200 builds in `build/g1200` (`make g1200`, `make g1200-signoff`) and signs
+off with `signoff/ncm_1200.toml`. The grade closes on revision 2's RTL
+unchanged, with Vt, sizing and clock-tree settings of its own, so it has
+no RTL patch of its own.
+
+The table compares grade 1125, revision 2 (run 017, the layout of release
+1.3, which run 020 rebuilt bit for bit), with grade 1200 (run 020, the
+layout of run 019 rebuilt bit for bit).
+
+| Figure | Grade 1125, revision 2 (run 017) | Grade 1200 (run 020) |
+|---|---|---|
+| Period, core clock, SS | 0.888 ns (1.125 GHz) | 0.833 ns (1.2 GHz) |
+| Setup slack, SS func, and worst path | +32.9 ps, filter-state bank select into the state registers | +34.9 ps, `rst_n` through the reset gating to `sym_tready` |
+| Hold slack, FF, and worst path | +10.6 ps, a scan hop into `u_regs.serv_pci` | +10.7 ps, filter-state write buffer into SRAM write data |
+| SLVT share of cells (routed) | 6.2% | 8.1% |
+| Cells at synthesis / routed | 41,551 / 46,844 | 41,655 / 47,405 |
+| Standard-cell area | 6,951 um2 | 6,965 um2 |
+| Hold buffers (`make reports`) | 1,879 | 2,266 |
+| Core skew, sign-off (project script, routed DEF) | 58.7 ps (75.8 ps) | 40.3 ps (48.7 ps) |
+| Clock insertion delay, SS (sign-off) | 322 ps | 250 ps |
+| Static IR drop, worst rail | 1.26% | 1.54% |
+| Power at the workload, TT (estimate) | 72.46 mW | 75.22 mW |
+| Power without the SRAMs | 22.04 mW | 23.17 mW |
+| Energy per symbol (workload power times symbol time) | 110.8 nJ | 107.9 nJ |
+| Leakage, TT (`make reports`) | 1.057 mW (standard cells 0.025) | 1.063 mW (standard cells 0.032) |
+| Leakage, SS 100 C (`make reports`) | 1.234 mW (standard cells 0.202) | 1.276 mW (standard cells 0.245) |
+| Utilization of the core (sign-off) | 48.2% | 48.2% |
+| Wire length | 288,612 um | 286,491 um |
+| Symbol time, 16 cells | 1,722 cycles, 1.529 us | 1,722 cycles, 1.434 us |
+
+The routed layout of grade 1200 (`make image-g1200`):
+
+![Grade 1200](doc/g1200.png)
+
+What changed in the flow:
+
+- The functional constraints take the period and the crossing bounds from
+  the grade's settings. Grade 1200 bounds the AHB-Lite held address, write
+  data and read data by two periods of the sampling clock less 160 ps, and
+  the synchronizer inputs by one period of their capturing clock
+  (specification, Section 7.4). The crossing bench `tests/crossing` checks
+  the premise of that bound at every sample on the grade's RTL, covers
+  data that change within a period of the first stage's edge, and fails on
+  a one-stage synchronizer (`make crossing-fault`). Grade 1125 keeps its
+  bound of one core period.
+- The grade's settings differ from grade 1125's in the period, the crossing
+  bounds, the feed of one SRAM clock buffer, a slew repair and second hold
+  pass after hold repair on global routes, and hold-aware Vt recovery with
+  its own floors (specification, Section 10.12, runs 018 and 019).
+- The finish stage now fails on any pin over its slew or capacitance limit
+  on extracted wires, which sign-off saw on grade 1200's first layout.
+- `make signoff` builds the layouts of both grades, runs the three sign-off
+  configurations side by side (5 jobs each), then the project's own checks
+  and reports on each.
+- `make worst-paths` writes the worst-path and risk-path tables of a
+  layout, one corner a session.
+
+Open or estimated:
+
+- Grade 1200's own margins (+10 ps setup, +8 ps hold over sign-off) are
+  met with +34.9 and +10.7 ps. Hold is the closer one: Vt recovery costs
+  up to 2 ps of hold on paths that it does not touch, and its floor of
+  10 ps rests on the 1.2 ps by which the flow's hold exceeded sign-off's on
+  the grade's first layout (run 019).
+- The M6 and M7 rule of the specification, Section 6, is not applied to
+  the `pipe_en` tree in either grade. In grade 1200 the paths from
+  `rpt_tready` to the clock-gate enables keep +80.3 ps at SS on the routed
+  layout, so no report asked for it.
+- The crossing bench checks the edge counts behind the bound at zero
+  delay. Skew, the 160 ps allowance and metastability are not simulated,
+  and `hrdata` loads during a fabric reset, whose value is never returned,
+  are counted but not checked.
+- For an output port the flow's timer and sign-off take different
+  registers as the mean clock arrival, so the flow reads the clocked path
+  from `u_core_reset.stage2` to `sym_tready` at +16.1 ps, at least 19 ps under
+  sign-off. This was not traced further (run 019).
+- Grade 1125's Vt recovery swapped 88 clock gates in generate blocks to
+  RVT, against the intent of its script, and keeps them, since its layout
+  is released. Its clock slew passes sign-off.
+- Mutants 14 and 95 survive on grade 1200's sources as on grade 1125's,
+  with the same proof status (below). Sign-off's `rtl` check rests on
+  random simulation for 455 of 29,777 compare points.
+- Leakage at TT stays pending (`leakage_tt_mw`) for both grades, and the
+  SRAM figures remain estimates from the typical-only views.
 
 ## Release 1.3
 
