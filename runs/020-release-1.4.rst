@@ -96,9 +96,13 @@ README's table for grade 1200 are those of this run. The skew of grade
 1125 was checked by the clock-tree stage (51.2 ps) and on revision 2's
 routed DEF (75.8 ps), that of grade 1200 on its routed DEF (48.7 ps).
 
-Not run here: the trial configuration ``ncm_eco_trial``, whose layout is
-that of run 017 and whose configuration now includes the limits and names
-its grade itself, ``make mutant-proof-seq``, which ends
-undecided, and the own equivalence script on the routed netlists, which
-does not decide. The proof of each routed netlist rests on sign-off's
-``equiv`` and ``rtl`` checks.
+After the release run, ``make eco-trial`` on the same build rebuilt the
+metal-only trial, whose configuration now includes the limits and names its
+grade itself, and gave::
+
+    SIGNOFF PASS ncm_eco_trial: 31 passed; not applicable: antenna, levels, faults
+    SPARE-REACH PASS
+
+Not run here: ``make mutant-proof-seq``, which ends undecided, and the own
+equivalence script on the routed netlists, which does not decide. The proof
+of each routed netlist rests on sign-off's ``equiv`` and ``rtl`` checks.

@@ -24,7 +24,8 @@ base layers of its own, with its timing models, SDC and chain list under
 from a clean clone of commit `1dd5062` rebuilt all three and gave `SIGNOFF
 PASS ncm`, `SIGNOFF PASS ncm_rev2` and `SIGNOFF PASS ncm_1200`, with the
 release bars judged (`--release`), and the project's own checks passed on
-each (run 020, `runs/020-release-1.4.rst`). Releases 1.0 to 1.3 stay at
+each (run 020, `runs/020-release-1.4.rst`). The metal-only trial passes
+its sign-off on the same build. Releases 1.0 to 1.3 stay at
 their commits (`9f8f20e`, `8998f65`, `441086a`, `e61b1ad`), and grade 1125
 rebuilds release 1.2's layout bit for bit. Every target of the
 specification is met on both grades. Leakage at TT, a target of release
