@@ -18,12 +18,18 @@ export THREADS SYNTH_THREADS
 # each grade builds in a folder of its own
 GRADE          ?= 1125
 GRADE_SETTINGS  = flow/settings_$(GRADE).tcl
+
+# The footprint picks the outline, pins, macro row and the settings taken
+# from its own layout reports
+FOOTPRINT          ?= notched
+FOOTPRINT_SETTINGS  = flow/footprint_$(FOOTPRINT).tcl
+LAYOUT_SETTINGS     = flow/settings.tcl $(GRADE_SETTINGS) $(FOOTPRINT_SETTINGS)
 DESIGN_JSON    ?= design.json
 SYNTH_DIR      ?= build/synth
 PNR_DIR        ?= build/pnr
 STAMP_DIR      ?= build/stamps
 
-layout_env = GRADE=$(GRADE) BUILD_DIR=$(1) NETLIST=$(SYNTH_DIR)/ncm.v SDC_FUNC=constraints/func.sdc
+layout_env = GRADE=$(GRADE) FOOTPRINT=$(FOOTPRINT) BUILD_DIR=$(1) NETLIST=$(SYNTH_DIR)/ncm.v SDC_FUNC=constraints/func.sdc
 LAYOUT_ENV = $(call layout_env,$(PNR_DIR))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -58,23 +64,27 @@ include tools/tools.mk
 # Layout stages
 # -----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/ncm.v constraints/func.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl
-PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb constraints/func.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/ncm.v constraints/func.sdc $(LAYOUT_SETTINGS) flow/floorplan.tcl
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb constraints/func.sdc $(LAYOUT_SETTINGS) flow/place.tcl
 
 floorplan_run = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR_CMD) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
 place_run     = $(LAYOUT_ENV) $(PNR_CMD) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 || { tail -20 $(PNR_DIR)/2_place.log; exit 1; }
 
-floorplan: synth
+# A footprint that places another build's netlist takes no synthesis of its own
+SYNTH_TARGET ?= synth
+
+floorplan: $(SYNTH_TARGET)
+	@test -s $(SYNTH_DIR)/ncm.v || { echo "floorplan: $(SYNTH_DIR)/ncm.v is missing" >&2; exit 1; }
 	$(call restage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_DIR)/1_floorplan.odb,$(floorplan_run))
 
 place: floorplan
 	$(call restage,place,$(PLACE_INPUTS),$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def,$(place_run))
 
-CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
-ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/route_violations.tcl
-ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/eco.tcl
-FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/finish.tcl
-VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/views.tcl \
+CTS_INPUTS    = $(PNR_DIR)/2_place.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/cts.tcl scripts/clock_skew.tcl
+ROUTE_INPUTS  = $(PNR_DIR)/3_cts.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/route.tcl flow/route_violations.tcl
+ECO_INPUTS    = $(PNR_DIR)/4_route.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/4_eco.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/finish.tcl
+VIEWS_INPUTS  = $(PNR_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 KIT_DIR   = $(FLOW_HOME)/platforms/asap7
@@ -135,7 +145,7 @@ views-update: views
 
 # What limits the routed block: worst paths, electrical limits, clock slew and
 # insertion delay, one corner and mode in each session
-LIMITS_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) scripts/limits_report.tcl
+LIMITS_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) scripts/limits_report.tcl
 LIMITS_RUNS   = SS_func FF_func TT_func SS_shift FF_shift
 
 limits_run = mkdir -p $(PNR_DIR)/limits && for run in $(LIMITS_RUNS); do \
@@ -179,8 +189,8 @@ ECO_NAME    ?= trial
 ECO_DIR      = build/eco_$(ECO_NAME)
 ECO_CHANGES  = eco/$(ECO_NAME).changes
 METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.v $(ECO_CHANGES) eco/start.sha1 \
-	constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
-ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/views.tcl \
+	constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
+ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
 metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
@@ -301,10 +311,15 @@ g1200-sources: | build
 	    design["bench"]["plusargs"] = [run + " +period_ns=$(G1200_PERIOD_NS)" for run in design["bench"]["plusargs"]]; \
 	    json.dump(design, open(path, "w"), indent=2)'
 
-g1200-place: g1200-sources
+# Both footprints place the one synthesized netlist, so only this target
+# synthesizes the grade
+g1200-synth: g1200-sources
+	$(G1200_MAKE) synth
+
+g1200-place: g1200-synth
 	$(G1200_MAKE) place
 
-g1200: g1200-sources
+g1200: g1200-synth
 	$(G1200_MAKE) views limits
 
 g1200-sim: g1200-sources
@@ -350,6 +365,57 @@ g1200-checks: | build
 	$(MAKE) --no-print-directory g1200-crossing
 
 # -----------------------------------------------------------------------------
+# Footprint R
+# -----------------------------------------------------------------------------
+
+# Grade 1200's synthesized netlist in the 2:1 rectangle, in build/g1200_rect
+RECT_DIR  = build/g1200_rect
+RECT_PNR  = $(RECT_DIR)/pnr
+RECT_MAKE = $(MAKE) --no-print-directory GRADE=1200 FOOTPRINT=rect DESIGN_JSON=$(G1200_DIR)/design.json \
+	SYNTH_DIR=$(G1200_DIR)/synth SYNTH_TARGET= PNR_DIR=$(RECT_PNR) STAMP_DIR=$(RECT_DIR)/stamps
+
+g1200-rect-place: g1200-synth
+	$(RECT_MAKE) place
+
+g1200-rect: g1200-synth
+	$(RECT_MAKE) views limits
+
+g1200-rect-early: g1200-rect-place
+	signoff run signoff/ncm_1200_rect.toml --early $(RECT_PNR)/2_place.def --out build/signoff/g1200_rect_early -j $(THREADS)
+
+g1200-rect-check: g1200-rect-place
+	$(RECT_MAKE) check
+
+# R's own abstract and text views
+RECT_VIEW_TEXT = ncm.lef $(G1200_VIEW_TEXT)
+
+g1200-rect-views-update: g1200-rect
+	mkdir -p views/g1200_rect
+	cp $(addprefix $(RECT_PNR)/views/,$(RECT_VIEW_TEXT)) views/g1200_rect/
+
+g1200-rect-signoff: g1200-rect
+	signoff run signoff/ncm_1200_rect.toml $(SIGNOFF_FLAGS) --out build/signoff/g1200_rect -j $(THREADS)
+	$(MAKE) --no-print-directory g1200-rect-checks
+	$(RECT_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200_rect/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200_rect/power/instances.tsv
+
+# The project's own checks on R's routed layout. The four-state reset and the
+# crossing bench run on grade 1200's RTL, which R shares.
+g1200-rect-checks: | build
+	$(call layout_env,$(RECT_PNR)) GRADE=1200 FOOTPRINT=rect DEF=$(RECT_PNR)/5_finish.def $(PNR_CMD) scripts/check_floorplan.tcl \
+	    > $(RECT_PNR)/check_floorplan.log 2>&1 || { tail -20 $(RECT_PNR)/check_floorplan.log; exit 1; }
+	tail -1 $(RECT_PNR)/check_floorplan.log
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(tr "\n" " " < $(G1200_DIR)/synth/files.f)" RESET_X_DIR=$(RECT_DIR)/reset_x
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(RECT_PNR)/views/ncm.v \
+	    SCAN_REPORT=$(RECT_PNR)/views/ncm_scan_chains.txt SCAN_DIR=$(RECT_DIR)/scan_shift
+	$(RECT_MAKE) vt-mix VT_MIX_INPUT=$(RECT_PNR)/5_finish.def
+	$(RECT_MAKE) spare-reach SPARE_REACH_INPUT=$(RECT_PNR)/5_finish.def SPARE_REACH_FLAGS=--all-free
+	$(call layout_env,$(RECT_PNR)) GRADE=1200 FOOTPRINT=rect DEF=$(RECT_PNR)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl \
+	    > $(RECT_PNR)/clock_skew.log 2>&1 || { tail -20 $(RECT_PNR)/clock_skew.log; exit 1; }
+	tail -1 $(RECT_PNR)/clock_skew.log
+	$(MAKE) --no-print-directory crossing CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G1200_DIR)/design.json"))["files"]))')" \
+	    CROSSING_DIR=$(RECT_DIR)/crossing
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -365,7 +431,7 @@ check_run = $(LAYOUT_ENV) DEF=$(PNR_DIR)/2_place.def $(PNR_CMD) scripts/check_fl
 early: place
 	$(call restage,early,$(SIGNOFF_INPUTS) $(PNR_DIR)/2_place.def,build/signoff/early/report.json,$(early_run))
 
-CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def flow/settings.tcl $(GRADE_SETTINGS) scripts/check_floorplan.tcl
+CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl
 
 check: place
 	$(call restage,check,$(CHECK_INPUTS),$(PNR_DIR)/check_floorplan.log,$(check_run))
@@ -380,8 +446,8 @@ signoff-sources: | build
 # the bench's goal), and the reports of hold buffers, leakage and clock
 # gating
 signoff: | build
-	$(MAKE) --no-print-directory -j 2 signoff-layouts-1125 g1200
-	$(MAKE) --no-print-directory -j 3 signoff-run-ncm signoff-run-rev2 signoff-run-g1200
+	$(MAKE) --no-print-directory -j 2 signoff-layouts-1125 signoff-layouts-1200
+	$(MAKE) --no-print-directory -j 4 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 signoff-run-g1200-rect
 	$(MAKE) --no-print-directory check reset-x
 	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(PNR_DIR)/views/ncm.v SCAN_DIR=build/scan_shift_final
 	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
@@ -390,16 +456,23 @@ signoff: | build
 	$(MAKE) --no-print-directory rev2-checks
 	$(MAKE) --no-print-directory g1200-checks
 	$(G1200_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200/power/instances.tsv
+	$(MAKE) --no-print-directory g1200-rect-checks
+	$(RECT_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200_rect/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200_rect/power/instances.tsv
 
 # The layouts of grade 1125, revision 2 after revision 1
 signoff-layouts-1125: | build
 	$(MAKE) --no-print-directory finish views limits
 	$(MAKE) --no-print-directory rev2
 
-# The three sign-off runs go side by side, each with a share of the cores.
+# Both footprints of grade 1200 from its one synthesis, one after the other
+signoff-layouts-1200: | build
+	$(MAKE) --no-print-directory g1200
+	$(MAKE) --no-print-directory g1200-rect
+
+# The four sign-off runs go side by side, each with a share of the cores.
 # Each log stands beside its run's folder, and its failures and verdict are
 # printed.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 signoff_run = mkdir -p build/signoff && set -o pipefail && \
 	signoff run $(1) $(SIGNOFF_FLAGS) --out build/signoff/$(2) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/$(2).log \
 	    | grep -E '^(FAIL|SIGNOFF|figures:)'
@@ -412,6 +485,9 @@ signoff-run-rev2: | build
 
 signoff-run-g1200: | build
 	$(call signoff_run,signoff/ncm_1200.toml,g1200)
+
+signoff-run-g1200-rect: | build
+	$(call signoff_run,signoff/ncm_1200_rect.toml,g1200_rect)
 
 # -----------------------------------------------------------------------------
 # Reports on the routed block
@@ -479,6 +555,14 @@ image-g1200: g1200
 	    openroad -no_splash -exit scripts/layout_image.tcl > $(G1200_PNR)/5_finish_image.log 2>&1 \
 	    || { tail -20 $(G1200_PNR)/5_finish_image.log; exit 1; }
 	convert $(G1200_PNR)/5_finish.png -resize 800x -colors 64 doc/g1200.png
+
+# The picture of footprint R, from its routed block
+image-g1200-rect: g1200-rect
+	@rm -f $(RECT_PNR)/5_finish.png
+	QT_QPA_PLATFORM=offscreen DEF=$(RECT_PNR)/5_finish.def IMAGE=$(CURDIR)/$(RECT_PNR)/5_finish.png \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(RECT_PNR)/5_finish_image.log 2>&1 \
+	    || { tail -20 $(RECT_PNR)/5_finish_image.log; exit 1; }
+	convert $(RECT_PNR)/5_finish.png -resize 800x -colors 64 doc/g1200_rect.png
 
 # The spare clusters, highlighted over the routed block's cells
 image-spares: finish
@@ -554,20 +638,25 @@ mutant-proof-seq: | build
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = signoff-sources place equiv early check vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof \
-	g1200-signoff-sources g1200-early g1200-crossing crossing-fault
+# Steps joined by + run side by side, with the cores shared among them
+CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv g1200-equiv g1200-equiv-fault \
+	early g1200-early g1200-rect-early check g1200-rect-check vt-mix spare-reach reset-x restart scan-shift rev2-sim \
+	mutant-proof g1200-crossing crossing-fault
+CI_CORES ?= 15
 
 # Every step runs even after a failure, and each result lands in
-# build/ci/steps.txt for the summary of .ci/run.
+# build/ci/steps.txt with its wall time, for the summary of .ci/run
 ci: | build
 	@mkdir -p build/ci; : > build/ci/steps.txt; status=0; \
 	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; status=1; fi; \
-	    echo "$$step $$result" | tee -a build/ci/steps.txt; \
+	    targets=$$(echo $$step | tr + ' '); count=$$(echo $$targets | wc -w); \
+	    threads=$$( [ $$count -gt 1 ] && echo $$(( $(CI_CORES) / count )) || echo $(THREADS) ); \
+	    echo "=== $$step ($$threads threads each)"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -j $$count THREADS=$$threads SYNTH_THREADS=$$threads $$targets; then result=passed; else result=failed; status=1; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a build/ci/steps.txt; \
 	done; exit $$status
 
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log build/mutant_proof_seq.log
 
-.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks signoff-layouts-1125 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 g1200-sources g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks early check signoff-sources signoff reports timer-correlation image image-final image-g1200 image-spares image-rev2 ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks signoff-layouts-1125 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 signoff-run-g1200-rect signoff-layouts-1200 g1200-sources g1200-synth g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks g1200-rect-place g1200-rect g1200-rect-early g1200-rect-check g1200-rect-views-update g1200-rect-signoff g1200-rect-checks image-g1200-rect early check signoff-sources signoff reports timer-correlation image image-final image-g1200 image-spares image-rev2 ci clean

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : notched outline, pins, macros, power grid, scan swap
+# floorplan.tcl : outline, pins, macros, power grid, scan swap
 # =============================================================================
 
 source flow/settings.tcl
@@ -28,45 +28,54 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # -----------------------------------------------------------------------------
-# Notched outline
+# Outline
 # -----------------------------------------------------------------------------
 
 set notch_x [expr {$notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 set margin  $core_margin
 
-initialize_floorplan \
-    -site $site \
-    -die_area [list \
-        0                     0 \
-        $die_width            0 \
-        $die_width            $die_height \
-        $notch_x              $die_height \
-        $notch_x              $notch_y \
-        0                     $notch_y] \
-    -core_area [list \
-        $margin                          $margin \
-        [expr {$die_width - $margin}]    $margin \
-        [expr {$die_width - $margin}]    [expr {$die_height - $margin}] \
-        [expr {$notch_x + $margin}]      [expr {$die_height - $margin}] \
-        [expr {$notch_x + $margin}]      [expr {$notch_y - $margin}] \
-        $margin                          [expr {$notch_y - $margin}]]
+if {$footprint eq "rect"} {
+    initialize_floorplan \
+        -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+} else {
+    initialize_floorplan \
+        -site $site \
+        -die_area [list \
+            0                     0 \
+            $die_width            0 \
+            $die_width            $die_height \
+            $notch_x              $die_height \
+            $notch_x              $notch_y \
+            0                     $notch_y] \
+        -core_area [list \
+            $margin                          $margin \
+            [expr {$die_width - $margin}]    $margin \
+            [expr {$die_width - $margin}]    [expr {$die_height - $margin}] \
+            [expr {$notch_x + $margin}]      [expr {$die_height - $margin}] \
+            [expr {$notch_x + $margin}]      [expr {$notch_y - $margin}] \
+            $margin                          [expr {$notch_y - $margin}]]
+}
 
 source $platform_dir/openRoad/make_tracks.tcl
 
 # The die polygon already leaves the notch without rows. The blockages keep the
 # placer and both routers out of it as well, on every layer. They stand back
 # from the notch edges so that the stream pins there keep their spacing.
-set clearance 0.2
-odb::dbBlockage_create $block 0 [ord::microns_to_dbu $notch_y] \
-    [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $die_height]
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} {
-        continue
+if {$footprint ne "rect"} {
+    set clearance 0.2
+    odb::dbBlockage_create $block 0 [ord::microns_to_dbu $notch_y] \
+        [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $die_height]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        odb::dbObstruction_create $block $layer \
+            0 [ord::microns_to_dbu [expr {$notch_y + $clearance}]] \
+            [ord::microns_to_dbu [expr {$notch_x - $clearance}]] [ord::microns_to_dbu $die_height]
     }
-    odb::dbObstruction_create $block $layer \
-        0 [ord::microns_to_dbu [expr {$notch_y + $clearance}]] \
-        [ord::microns_to_dbu [expr {$notch_x - $clearance}]] [ord::microns_to_dbu $die_height]
 }
 
 # -----------------------------------------------------------------------------
@@ -97,7 +106,7 @@ set macro_order [concat [lsort -dictionary $symstore] [lsort -dictionary $fstate
 # Each pair faces its pins (west edge in R0) into a shared channel
 set macro_width  [ord::dbu_to_microns [[[$block findInst [lindex $macro_order 0]] getMaster] getWidth]]
 set macro_y      [expr {ceil($margin / 0.048) * 0.048}]
-set x            [expr {$notch_x + $macro_row_west_gap}]
+set x            $macro_row_x
 set pair_gaps    {}
 set index        0
 foreach name $macro_order {
@@ -131,8 +140,8 @@ proc snap_to_track {value offset pitch} {
     return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
-# Streams enter on the notch edges, handshake first from the inner corner,
-# then lanes of antennas 0 to 3, bit 0 first
+# Stream pins in antenna order: handshake first, then lanes of antennas 0 to
+# 3, bit 0 first
 set sym_ports [list sym_tvalid sym_tready sym_tlast]
 for {set bit 0} {$bit < 13} {incr bit} {
     lappend sym_ports "sym_tuser\[$bit\]"
@@ -145,25 +154,44 @@ for {set bit 0} {$bit < 128} {incr bit} {
     lappend est_ports "est_tdata\[$bit\]"
 }
 
-# The pins reach 0.6 um into the die, past the first routing cell under the
-# notch edge, which the notch blockage leaves without capacity. The router
-# counts the notch itself as an obstruction, so a pin that meets the notch
-# edge breaks the end-of-line spacing of M4 and M5 (0.04 um, keep-out
-# 0.048 um). The pins therefore start 0.1 um inside the edge.
-set pin_depth 0.6
-set pin_inset 0.1
-set position [expr {$notch_x - $pin_corner_gap}]
-foreach port $sym_ports {
-    place_pin -pin_name $port -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
-        -location [list [snap_to_track $position 0.012 0.048] [expr {$notch_y - $pin_inset - $pin_depth / 2}]]
-    set position [expr {$position - $pin_pitch_stream}]
-}
+if {$footprint eq "rect"} {
+    # Both streams enter on the west edge, the handshakes nearest its middle,
+    # the symbols northward and the estimates southward
+    set pin_length 0.084
+    set position [expr {$stream_pin_middle + $pin_corner_gap / 2}]
+    foreach port $sym_ports {
+        place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_length 0.024] \
+            -location [list [expr {$pin_length / 2}] [snap_to_track $position 0.012 0.048]]
+        set position [expr {$position + $pin_pitch_stream}]
+    }
+    set position [expr {$stream_pin_middle - $pin_corner_gap / 2}]
+    foreach port $est_ports {
+        place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_length 0.024] \
+            -location [list [expr {$pin_length / 2}] [snap_to_track $position 0.012 0.048]]
+        set position [expr {$position - $pin_pitch_stream}]
+    }
+} else {
+    # Streams enter on the notch edges, from the inner corner. The pins reach
+    # 0.6 um into the die, past the first routing cell under the
+    # notch edge, which the notch blockage leaves without capacity. The router
+    # counts the notch itself as an obstruction, so a pin that meets the notch
+    # edge breaks the end-of-line spacing of M4 and M5 (0.04 um, keep-out
+    # 0.048 um). The pins therefore start 0.1 um inside the edge.
+    set pin_depth 0.6
+    set pin_inset 0.1
+    set position [expr {$notch_x - $pin_corner_gap}]
+    foreach port $sym_ports {
+        place_pin -pin_name $port -layer $pin_layer_vertical -pin_size [list 0.024 $pin_depth] \
+            -location [list [snap_to_track $position 0.012 0.048] [expr {$notch_y - $pin_inset - $pin_depth / 2}]]
+        set position [expr {$position - $pin_pitch_stream}]
+    }
 
-set position [expr {$notch_y + $pin_corner_gap}]
-foreach port $est_ports {
-    place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_depth 0.024] \
-        -location [list [expr {$notch_x + $pin_inset + $pin_depth / 2}] [snap_to_track $position 0.012 0.048]]
-    set position [expr {$position + $pin_pitch_stream}]
+    set position [expr {$notch_y + $pin_corner_gap}]
+    foreach port $est_ports {
+        place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size [list $pin_depth 0.024] \
+            -location [list [expr {$notch_x + $pin_inset + $pin_depth / 2}] [snap_to_track $position 0.012 0.048]]
+        set position [expr {$position + $pin_pitch_stream}]
+    }
 }
 
 # Reports at the north end of the east edge, AHB below them
@@ -184,17 +212,27 @@ set_io_pin_constraint -pin_names [get_ports h*] \
 # placer may centre a pin on the end of its region, so each region stands
 # 0.1 um clear of the macros.
 set gap_inset 0.1
-foreach gap $pair_gaps pins {{scan_in* scan_en test_mode} {clk rst_n} scan_out*} {
+foreach gap $pair_gaps pins $gap_pins {
     lassign $gap low high
     set_io_pin_constraint -pin_names [get_ports $pins] \
         -region bottom:[expr {$low + $gap_inset}]-[expr {$high - $gap_inset}]
 }
 
+if {$footprint eq "rect"} {
+    # The core reset leaves on the north edge, between the stream pins on the
+    # west edge and the report pins on the east edge
+    place_pin -pin_name rst_n -layer $pin_layer_vertical -pin_size [list 0.024 $pin_length] \
+        -location [list [snap_to_track $reset_pin_x 0.012 0.048] [expr {$die_height - $pin_length / 2}]]
+}
+
 # The released abstract fixes the footprint. The pin placer's choice within
 # these regions follows the netlist, so once an abstract is released every
 # pin that the placer would place stands where the abstract has it.
-set released_abstract views/ncm.lef
-if {[file exists $released_abstract]} {
+if {$pin_abstract ne "" && ![file exists $pin_abstract]} {
+    error "the pin abstract $pin_abstract does not exist"
+}
+if {$pin_abstract ne ""} {
+    set released_abstract $pin_abstract
     set handle [open $released_abstract]
     set port ""
     set layer ""
@@ -393,9 +431,15 @@ set macro_box    [[$block findInst [lindex $macro_order 0]] getBBox]
 set macro_bottom [ord::dbu_to_microns [$macro_box yMin]]
 set macro_top    [ord::dbu_to_microns [$macro_box yMax]]
 
-set regions [list \
-    [list $core_x [expr {[lindex $macro_edges 0] - $macro_halo_x}] $core_y [expr {$notch_y - $margin}]] \
-    [list [expr {$notch_x + $margin}] $core_right [expr {$macro_top + $macro_halo_y}] $core_top]]
+if {$footprint eq "rect"} {
+    set regions [list \
+        [list $core_x [expr {[lindex $macro_edges 0] - $macro_halo_x}] $core_y [expr {$macro_top + $macro_halo_y}]] \
+        [list $core_x $core_right [expr {$macro_top + $macro_halo_y}] $core_top]]
+} else {
+    set regions [list \
+        [list $core_x [expr {[lindex $macro_edges 0] - $macro_halo_x}] $core_y [expr {$notch_y - $margin}]] \
+        [list [expr {$notch_x + $margin}] $core_right [expr {$macro_top + $macro_halo_y}] $core_top]]
+}
 set sites {}
 foreach region $regions {
     lassign $region left right bottom top
@@ -420,7 +464,9 @@ foreach {left right} [lrange $macro_edges 2 end] {
     set previous_right $right
 }
 
-lappend sites [expr {$notch_x + $margin - $spare_row_width / 2.0 - 0.5}] [expr {$notch_y - $margin - 1.5}]
+if {$footprint ne "rect"} {
+    lappend sites [expr {$notch_x + $margin - $spare_row_width / 2.0 - 0.5}] [expr {$notch_y - $margin - 1.5}]
+}
 
 set clusters 0
 foreach {x y} $sites {
@@ -510,5 +556,26 @@ global_connect
 # -----------------------------------------------------------------------------
 
 report_design_area
+
+# Utilization of the core by cells and macros at this stage, from which the
+# outline is sized
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $notch_width * $notch_height}]
 file mkdir $build_dir
+set handle [open $build_dir/1_floorplan_area.rpt w]
+puts $handle [format "cells %.1f macros %.1f core %.1f utilization %.2f" \
+    $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $handle
+puts [exec cat $build_dir/1_floorplan_area.rpt]
+
 write_db $build_dir/1_floorplan.odb

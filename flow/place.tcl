@@ -306,9 +306,11 @@ foreach inst [$block getInsts] {
         [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         lappend failures "macro $name leaves the core"
     }
-    if {[$box xMin] < [ord::microns_to_dbu $notch_width] &&
-        [$box yMax] > [ord::microns_to_dbu [expr {$die_height - $notch_height}]]} {
-        lappend failures "macro $name reaches into the notch"
+    foreach keep_out $macro_keep_out {
+        lassign [lmap value $keep_out {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend failures "macro $name reaches into the keep-out [join $keep_out]"
+        }
     }
     foreach {other other_box} $macro_boxes {
         if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&

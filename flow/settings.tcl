@@ -50,11 +50,6 @@ set tap_distance        25.0
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline: 2:1, north-west notch of 35% x 40% for the FFT output buffer
-set die_width           279.180
-set die_height          139.590
-set notch_width         97.740
-set notch_height        55.890
 set core_margin         1.080
 set target_utilization  54.0
 set utilization_placed_min 50.0
@@ -66,10 +61,9 @@ set pin_layer_vertical  M5
 set pin_corner_gap      2.0
 set pin_pitch_stream    0.336
 
-# Macro row along the south edge east of the notch
+# Macro row along the south edge
 set macro_halo_x        1.080
 set macro_halo_y        1.080
-set macro_row_west_gap  2.160
 set macro_channel       7.560
 set macro_pair_gap      2.160
 
@@ -131,3 +125,12 @@ set scan_enable_fanout_max 64
 # The kit's hold cells, free for hold repair alone. The xp sizes stay out of
 # every other repair.
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# -----------------------------------------------------------------------------
+# Footprint
+# -----------------------------------------------------------------------------
+
+# Outline, pins, macro row and the settings taken from the footprint's own
+# layout reports
+set footprint           [expr {[info exists ::env(FOOTPRINT)] ? $::env(FOOTPRINT) : "notched"}]
+source flow/footprint_$footprint.tcl

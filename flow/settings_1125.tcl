@@ -45,14 +45,6 @@ set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_max_skew_ps    30
 
-# Fed from the net that feeds the nearest register leaf, an SRAM clock buffer
-# clocked the SRAM about 30 ps after the registers that drive its write data,
-# whose hold then took 782 hold buffers while their setup had over 300 ps to
-# spare. One level further up the tree, the SRAM clock comes close to the
-# leaves' own arrival.
-set sram_clock_levels_up 1
-set sram_clocks_beside_leaf {}
-
 # Repair stops once every path has its margin, and the slowest capture adder
 # then came out of routing about 20 ps above zero. The wider margin buys 20 ps
 # more for 0.4% of cell area.
@@ -62,30 +54,8 @@ set cts_wns_floor_ps     -20.0
 set cts_hold_floor_ps    -5.0
 
 # -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-
-# Hold repair here sees global-route parasitics. On the extracted wires the
-# data at the end of a long net arrive up to about 22 ps earlier against
-# their clock than on global routes (4_route_hold_loss.rpt), so the margin
-# covers that.
-set route_setup_margin_ps 25
-set route_hold_margin_ps  20
-set route_wns_floor_ps    -15.0
-
-# Hold buffers are left as hold repair sizes them
-set route_hold_slew_repair 0
-set route_hold_floor_ps   -5.0
-
-# -----------------------------------------------------------------------------
 # Vt recovery on the routed block
 # -----------------------------------------------------------------------------
-
-# Setup slack kept at the slow corner on extracted wires. Sign-off's own
-# extraction and timing came within 3 ps of the flow's on the routed block.
-set recovery_margin_ps   32.0
-set eco_wns_floor_ps     25.0
-set eco_hold_floor_ps    8.0
 
 # The database escapes the brackets of names in generate blocks and the
 # timer does not, so as released the recovery also swaps the clock gates

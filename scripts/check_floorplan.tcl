@@ -49,21 +49,51 @@ set corners [regexp -all -inline {\-?\d+} $points]
 
 set notch_x [expr {$notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
-set outline [list \
-    0 0  0 $notch_y  $notch_x $notch_y  $notch_x $die_height \
-    $die_width $die_height  $die_width 0]
+if {$footprint eq "rect"} {
+    set outline [list 0 0  0 $die_height  $die_width $die_height  $die_width 0]
+} else {
+    set outline [list \
+        0 0  0 $notch_y  $notch_x $notch_y  $notch_x $die_height \
+        $die_width $die_height  $die_width 0]
+}
 set expected {}
 foreach value $outline {
     lappend expected [expr {round($value * $dbu)}]
 }
-expect {[lsort -integer $corners] eq [lsort -integer $expected] && [llength $corners] == 12} \
-    "die outline $corners is not the notched outline $expected"
+expect {[lsort -integer $corners] eq [lsort -integer $expected] && [llength $corners] == [llength $expected]} \
+    "die outline $corners is not the $footprint outline $expected"
 expect {[near [expr {$die_width / $die_height}] 2.0]} "die is not 2:1"
-expect {abs($notch_width / $die_width - 0.35) < 0.005} "notch width is not 35% of the die"
-expect {abs($notch_height / $die_height - 0.40) < 0.005} "notch height is not 40% of the die"
+if {$footprint eq "rect"} {
+    # The die is the lowest whole number of rows whose core the cells and
+    # macros of the floorplan stage fill to 54% at most, and twice as wide
+    set row_height 0.27
+    set site_width 0.054
+    set channel [open [file join [file dirname $def] 1_floorplan_area.rpt]]
+    regexp {cells (\S+) macros (\S+)} [read $channel] -> floorplan_cells floorplan_macros
+    close $channel
+    set floorplan_area [expr {$floorplan_cells + $floorplan_macros}]
+    proc rule_utilization {height} {
+        global core_margin floorplan_area
+        return [expr {100.0 * $floorplan_area / ((2 * $height - 2 * $core_margin) * ($height - 2 * $core_margin))}]
+    }
+    set rows [expr {round($die_height / $row_height)}]
+    set sites [expr {round($die_width / $site_width)}]
+    puts [format "floorplan stage %.1f um2, %d rows at %.2f%%, %d rows at %.2f%%" $floorplan_area \
+        $rows [rule_utilization $die_height] [expr {$rows - 1}] [rule_utilization [expr {$die_height - $row_height}]]]
+    expect {[near [expr {$rows * $row_height}] $die_height] && [near [expr {$sites * $site_width}] $die_width]} \
+        "die is not whole rows and sites"
+    expect {$sites == 2 * $rows * $row_height / $site_width} "die width is not twice its height in sites"
+    expect {[rule_utilization $die_height] <= $target_utilization} \
+        [format "floorplan utilization %.2f%% is over %.1f%%" [rule_utilization $die_height] $target_utilization]
+    expect {[rule_utilization [expr {$die_height - $row_height}]] > $target_utilization} \
+        "one row fewer would still hold the floorplan stage within $target_utilization%"
+} else {
+    expect {abs($notch_width / $die_width - 0.35) < 0.005} "notch width is not 35% of the die"
+    expect {abs($notch_height / $die_height - 0.40) < 0.005} "notch height is not 40% of the die"
+}
 
 # -----------------------------------------------------------------------------
-# Utilization of the notched core
+# Utilization of the core
 # -----------------------------------------------------------------------------
 
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) \
@@ -82,7 +112,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "notched core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+puts [format "core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
     $core_area $cell_area $macro_area $utilization]
 expect {$utilization >= $utilization_placed_min && $utilization <= $utilization_placed_max} \
     [format "utilization %.1f%% is outside %.1f to %.1f%%" $utilization $utilization_placed_min $utilization_placed_max]
@@ -91,41 +121,44 @@ expect {$utilization >= $utilization_placed_min && $utilization <= $utilization_
 # Notch stays empty
 # -----------------------------------------------------------------------------
 
-set notch_box [list 0 [expr {round($notch_y * $dbu)}] [expr {round($notch_x * $dbu)}] [expr {round($die_height * $dbu)}]]
 proc overlaps {box x0 y0 x1 y1} {
     lassign $box bx0 by0 bx1 by1
     return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
 }
 
-set in_notch 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        incr in_notch
-    }
-}
-expect {$in_notch == 0} "$in_notch instances lie in the notch"
+if {$footprint ne "rect"} {
+    set notch_box [list 0 [expr {round($notch_y * $dbu)}] [expr {round($notch_x * $dbu)}] [expr {round($die_height * $dbu)}]]
 
-set rows_in_notch 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        incr rows_in_notch
+    set in_notch 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            incr in_notch
+        }
     }
-}
-expect {$rows_in_notch == 0} "$rows_in_notch rows reach into the notch"
+    expect {$in_notch == 0} "$in_notch instances lie in the notch"
 
-set wires_in_notch 0
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[overlaps $notch_box [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]} {
-                incr wires_in_notch
+    set rows_in_notch 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[overlaps $notch_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            incr rows_in_notch
+        }
+    }
+    expect {$rows_in_notch == 0} "$rows_in_notch rows reach into the notch"
+
+    set wires_in_notch 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[overlaps $notch_box [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]} {
+                    incr wires_in_notch
+                }
             }
         }
     }
+    expect {$wires_in_notch == 0} "$wires_in_notch supply shapes lie in the notch"
 }
-expect {$wires_in_notch == 0} "$wires_in_notch supply shapes lie in the notch"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -161,7 +194,11 @@ foreach inst $row_order {
     expect {[$box yMin] == $row_y} "macro $name is not in the south row"
     # Flush with the core edge, within the one M4 track the pins snap to
     expect {[um [$box yMin]] - $core_margin < 0.048} "macro $name is not flush with the core's south edge"
-    expect {[$box xMin] >= round($notch_x * $dbu)} "macro $name reaches under the notch"
+    if {$footprint eq "rect"} {
+        expect {[$box xMin] >= round($macro_row_x * $dbu)} "macro $name reaches into capture's region"
+    } else {
+        expect {[$box xMin] >= round($notch_x * $dbu)} "macro $name reaches under the notch"
+    }
     if {$previous ne ""} {
         set gap [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
         if {$index % 2 == 1} {
@@ -233,37 +270,64 @@ for {set bit 0} {$bit < 128} {incr bit} {
     lappend est_ports "est_tdata\[$bit\]"
 }
 
-# The stream pins stand just inside the notch edges and never meet them,
-# since the router counts the notch as an obstruction
-proc at_edge {pin_end edge} {
-    return [expr {abs($pin_end - $edge) >= 0.048 && abs($pin_end - $edge) <= 0.2}]
-}
-
-# Notch south edge, counted westward from the inner corner
-set last $notch_x
-set wrong 0
-foreach port $sym_ports {
-    lassign [pin_box $port] x0 y0 x1 y1
-    if {$x0 eq "" || $y1 > $notch_y || ![at_edge $y1 $notch_y] || $x1 > $last || $x0 < 0} {
-        incr wrong
-    } else {
-        set last $x0
+if {$footprint eq "rect"} {
+    # West edge, symbols northward and estimates southward from the middle
+    set last $stream_pin_middle
+    set wrong 0
+    foreach port $sym_ports {
+        lassign [pin_box $port] x0 y0 x1 y1
+        if {$x0 eq "" || ![near $x0 0.0] || $y0 < $last || $y1 > $die_height} {
+            incr wrong
+        } else {
+            set last $y1
+        }
     }
-}
-expect {$wrong == 0} "$wrong sym_* pins are off the notch's south edge or out of order"
+    expect {$wrong == 0} "$wrong sym_* pins are off the west edge or out of order"
 
-# Notch east edge, counted northward from the inner corner
-set last $notch_y
-set wrong 0
-foreach port $est_ports {
-    lassign [pin_box $port] x0 y0 x1 y1
-    if {$x0 eq "" || $x0 < $notch_x || ![at_edge $x0 $notch_x] || $y0 < $last || $y1 > $die_height} {
-        incr wrong
-    } else {
-        set last $y1
+    set last $stream_pin_middle
+    set wrong 0
+    foreach port $est_ports {
+        lassign [pin_box $port] x0 y0 x1 y1
+        if {$x0 eq "" || ![near $x0 0.0] || $y1 > $last || $y0 < 0} {
+            incr wrong
+        } else {
+            set last $y0
+        }
     }
+    expect {$wrong == 0} "$wrong est_* pins are off the west edge or out of order"
+} else {
+    # The stream pins stand just inside the notch edges and never meet them,
+    # since the router counts the notch as an obstruction
+    proc at_edge {pin_end edge} {
+        return [expr {abs($pin_end - $edge) >= 0.048 && abs($pin_end - $edge) <= 0.2}]
+    }
+
+    # Notch south edge, counted westward from the inner corner
+    set last $notch_x
+    set wrong 0
+    foreach port $sym_ports {
+        lassign [pin_box $port] x0 y0 x1 y1
+        if {$x0 eq "" || $y1 > $notch_y || ![at_edge $y1 $notch_y] || $x1 > $last || $x0 < 0} {
+            incr wrong
+        } else {
+            set last $x0
+        }
+    }
+    expect {$wrong == 0} "$wrong sym_* pins are off the notch's south edge or out of order"
+
+    # Notch east edge, counted northward from the inner corner
+    set last $notch_y
+    set wrong 0
+    foreach port $est_ports {
+        lassign [pin_box $port] x0 y0 x1 y1
+        if {$x0 eq "" || $x0 < $notch_x || ![at_edge $x0 $notch_x] || $y0 < $last || $y1 > $die_height} {
+            incr wrong
+        } else {
+            set last $y1
+        }
+    }
+    expect {$wrong == 0} "$wrong est_* pins are off the notch's east edge or out of order"
 }
-expect {$wrong == 0} "$wrong est_* pins are off the notch's east edge or out of order"
 
 set wrong 0
 foreach bterm [$block getBTerms] {
@@ -280,6 +344,8 @@ foreach bterm [$block getBTerms] {
         set ok [expr {[near $x1 $die_width] && $y0 > $die_height / 2}]
     } elseif {[string match h* $name]} {
         set ok [near $x1 $die_width]
+    } elseif {$footprint eq "rect" && $name eq "rst_n"} {
+        set ok [near $y1 $die_height]
     } elseif {[regexp {^(clk|rst_n|scan_.*|test_mode)$} $name]} {
         set ok 0
         foreach gap $pair_gaps {
