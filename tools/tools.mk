@@ -52,6 +52,45 @@ equiv_run = EQUIV_THREADS=$$THREADS $(EQUIV) build/synth/ncm.v build/synth/stage
 equiv: synth
 	$(call restage,equiv,$(EQUIV_INPUTS),build/equiv/report.json,$(equiv_run))
 
+# Speed grade 1200 against its patched RTL
+G1200_SYNTH = build/g1200/synth
+G1200_EQUIV = build/g1200/equiv
+
+G1200_EQUIV_INPUTS = $(G1200_SYNTH)/ncm.v $(G1200_SYNTH)/files.f $(G1200_SYNTH)/liberty.txt $$(cat $(G1200_SYNTH)/files.f) tools/equiv.sh
+
+g1200_equiv_run = EQUIV_THREADS=$$THREADS $(EQUIV) $(1) $(G1200_SYNTH)/stages $(G1200_SYNTH)/liberty.txt $(G1200_SYNTH)/files.f $(2) > $(2).log 2>&1
+
+g1200-equiv: g1200-synth
+	$(call restage,g1200-equiv,$(G1200_EQUIV_INPUTS),$(G1200_EQUIV)/report.json,$(call g1200_equiv_run,$(G1200_SYNTH)/ncm.v,$(G1200_EQUIV)) || { tail -20 $(G1200_EQUIV).log; exit 1; }; tail -1 $(G1200_EQUIV).log)
+
+# The first AND2 or NAND2 that drives a port becomes an OR2 or NOR2 in a copy
+# of the netlist. Only exit 1 with a refuted point in the report passes,
+# because a crash also exits non-zero and a real fault can end as exit 2 (no
+# answer). EQUIV_FAULT=off leaves the copy unchanged, which must fail.
+EQUIV_FAULT        ?= on
+G1200_EQUIV_FAULT   = build/g1200/equiv_fault
+G1200_FAULT_WALL_S  = 300
+
+g1200-equiv-fault: g1200-synth
+	@rm -rf $(G1200_EQUIV_FAULT) && mkdir -p $(G1200_EQUIV_FAULT)
+	@python3 -c 'import re, sys; text = open("$(G1200_SYNTH)/ncm.v").read(); \
+	    match = re.search(r"^  (N?)AND2(\w+) (\S+)\s+\(\s*\.Y\(([a-z]\w*)\)", text, re.M); \
+	    match or sys.exit("g1200-equiv-fault: no AND2 or NAND2 drives a port"); \
+	    master = match.group(1) + "AND2" + match.group(2); faulty = match.group(1) + "OR2" + match.group(2); \
+	    edit = "$(EQUIV_FAULT)" != "off"; \
+	    text = text[:match.start(1)] + faulty + text[match.start(3) - 1:] if edit else text; \
+	    open("$(G1200_EQUIV_FAULT)/ncm_fault.v", "w").write(text); \
+	    print(f"g1200-equiv-fault: {match.group(3)} driving {match.group(4)} becomes {faulty}, was {master}" if edit else "g1200-equiv-fault: netlist copied unchanged")'
+	@EQUIV_WALL_S=$(G1200_FAULT_WALL_S) $(call g1200_equiv_run,$(G1200_EQUIV_FAULT)/ncm_fault.v,$(G1200_EQUIV_FAULT)); status=$$?; \
+	    tail -1 $(G1200_EQUIV_FAULT).log; \
+	    python3 -c 'import json, sys; report = json.load(open("$(G1200_EQUIV_FAULT)/report.json")); comparison = report["comparison"]; \
+	        print("g1200-equiv-fault: " + (report["why"] or report["verdict"])); \
+	        sys.exit(report["exit_code"] != 1 or comparison["difference_kind"] != "refuted" or comparison["differences_found"] < 1)' 2> /dev/null && refuted=yes; \
+	    if [ $$status -ne 1 ] || [ "$$refuted" != yes ]; then \
+	        echo "g1200-equiv-fault: no difference was proved (exit $$status), see $(G1200_EQUIV_FAULT).log" >&2; exit 1; \
+	    fi; \
+	    echo "g1200-equiv-fault: difference proved as expected"
+
 # -----------------------------------------------------------------------------
 # Simulation of the testbench, one run per plusargs entry
 # -----------------------------------------------------------------------------
@@ -132,7 +171,7 @@ restart: cell-models | build
 	done < $(RESTART_DIR)/runs; \
 	if [ $$failed -ne 0 ]; then echo "restart: failed, see $(RESTART_DIR)" >&2; fi; exit $$failed
 
-.PHONY: synth synth-units rev2-synth equiv sim reset-x restart scan-shift scan-shift-netlist
+.PHONY: synth synth-units rev2-synth equiv g1200-equiv g1200-equiv-fault sim reset-x restart scan-shift scan-shift-netlist
 
 # -----------------------------------------------------------------------------
 # Bridge crossing bench
