@@ -533,6 +533,18 @@ timer-correlation:
 	    > $(REPORT_DIR)/timer_correlation.rpt.part && mv $(REPORT_DIR)/timer_correlation.rpt.part $(REPORT_DIR)/timer_correlation.rpt
 	grep '^worst' $(REPORT_DIR)/timer_correlation.rpt
 
+# The register that the constraints take as the mean clock arrival of the
+# port budgets, its latency beside the registers nearest the mean at each
+# scene and a given one (REFERENCE), and the clocked paths to the stream
+# ready outputs
+REFERENCE ?=
+
+port-reference:
+	@mkdir -p $(REPORT_DIR)
+	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef REFERENCE='$(REFERENCE)' \
+	    $(PNR_CMD) scripts/port_reference.tcl > $(REPORT_DIR)/port_reference.log 2>&1 || { tail -20 $(REPORT_DIR)/port_reference.log; exit 1; }
+	grep -E 'mean clock arrival|^(over|nearest|footprint|given)|slack|reconvergence|external' $(REPORT_DIR)/port_reference.log
+
 image: place
 	@rm -f $(PNR_DIR)/2_place.png
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/2_place.def IMAGE=$(CURDIR)/$(PNR_DIR)/2_place.png \
@@ -659,4 +671,4 @@ ci: | build
 clean:
 	rm -rf build/synth build/pnr build/eco_* build/equiv build/signoff build/stamps build/ci build/sim build/models build/reset_x build/restart build/scan_shift build/scan_shift_final build/cases build/mutants build/mutant_proof.log build/mutant_proof_seq.log
 
-.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks signoff-layouts-1125 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 signoff-run-g1200-rect signoff-layouts-1200 g1200-sources g1200-synth g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks g1200-rect-place g1200-rect g1200-rect-early g1200-rect-check g1200-rect-views-update g1200-rect-signoff g1200-rect-checks image-g1200-rect early check signoff-sources signoff reports timer-correlation image image-final image-g1200 image-spares image-rev2 ci clean
+.PHONY: all floorplan place cts route eco finish views views-update limits worst-paths metal-eco metal-eco-views eco-trial rev2-sources rev2-sim rev2 rev2-views-update rev2-signoff rev2-checks signoff-layouts-1125 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 signoff-run-g1200-rect signoff-layouts-1200 g1200-sources g1200-synth g1200-place g1200 g1200-sim g1200-signoff-sources g1200-early g1200-crossing g1200-views-update g1200-signoff g1200-checks g1200-rect-place g1200-rect g1200-rect-early g1200-rect-check g1200-rect-views-update g1200-rect-signoff g1200-rect-checks image-g1200-rect early check signoff-sources signoff reports timer-correlation port-reference image image-final image-g1200 image-spares image-rev2 ci clean

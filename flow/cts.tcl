@@ -102,6 +102,7 @@ foreach inst [$block getInsts] {
 
 set span [ord::microns_to_dbu $gate_span_max_um]
 set copies 0
+set split_copies {}
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -127,6 +128,7 @@ foreach gate $gates {
                 $iterm disconnect
                 $iterm connect $net
             }
+            lappend split_copies $inst
             incr copies
         }
         $inst swapMaster [gate_master [llength $group]]
@@ -137,6 +139,36 @@ foreach gate $gates {
     }
 }
 puts "clock gates: [llength $gates], split copies added: $copies"
+
+# Each copy adds a load to its gate's scan_en net. Where that takes a net
+# over the scan fanout limit, the copies move to a buffer of their own.
+set enable_copies [dict create]
+foreach inst $split_copies {
+    dict lappend enable_copies [[$inst findITerm SE] getNet] [$inst findITerm SE]
+}
+set enable_buffers 0
+dict for {net iterms} $enable_copies {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    if {$loads <= $scan_enable_fanout_max} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_R] "scan_enable_split_buffer_$enable_buffers"]
+    set buffered [odb::dbNet_create $block "scan_enable_split_$enable_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    lassign [sink_box $iterms] x_min y_min x_max y_max
+    $buffer setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "scan_en net [$net getName]: $loads loads, [llength $iterms] split copies moved to [$buffer getName]"
+    incr enable_buffers
+}
 
 global_connect
 detailed_placement

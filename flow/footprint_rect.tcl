@@ -39,18 +39,32 @@ set gap_pins            {{scan_in* scan_en test_mode} clk scan_out*}
 # Settings from the layout's own reports
 # -----------------------------------------------------------------------------
 
-# Starting points of the notched grade 1200, until R's own reports set them
+# With every SRAM fed one level above its nearest leaf, R's first tree gave a
+# core skew of 53.4 ps against 80 (3_cts_skew.log, run 022), so no SRAM is
+# fed beside its leaf
 set sram_clock_levels_up 1
 set sram_clocks_beside_leaf {}
 
+# The data at the end of a long net lost at most 15.8 ps of hold from global
+# routes to extraction (4_route_hold_loss.rpt, run 022), within the margin
 set route_setup_margin_ps 25
 set route_hold_margin_ps  20
 set route_wns_floor_ps    -15.0
 
+# Slew is repaired after hold repair and hold again, as in the notched
+# grade 1200, since the hold cells land on the same two-macro write nets
 set route_hold_slew_repair 1
 set route_hold_slew_margin 20
 set route_hold_floor_ps   -5.0
 
+# On R's first route the flow read setup 2.0 ps under sign-off and hold
+# 1.0 ps over it (timer_correlation.rpt, run 022). The floors keep the
+# margins of +10 and +8 ps over sign-off with 3 ps and 1 ps to spare.
 set recovery_margin_ps   32.0
 set eco_wns_floor_ps     13.0
 set eco_hold_floor_ps    10.0
+
+# Sign-off's reference register for the port budgets at SS on R's layout
+# (timing/func/SS/sta.tsv of its sign-off run), taken by the flow's
+# constraints once the tree stands
+set port_reference_pin   {u_datapath.u_tfilter.g_state[5].u_state.q[97]$_DFF_P_/CLK}

@@ -50,7 +50,7 @@ set corners [regexp -all -inline {\-?\d+} $points]
 set notch_x [expr {$notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 if {$footprint eq "rect"} {
-    set outline [list 0 0  0 $die_height  $die_width $die_height  $die_width 0]
+    set outline [list 0 0  $die_width $die_height]
 } else {
     set outline [list \
         0 0  0 $notch_y  $notch_x $notch_y  $notch_x $die_height \
@@ -424,7 +424,7 @@ expect {$high_wires == 0} "$high_wires nets are wired above their top layer"
 # -----------------------------------------------------------------------------
 
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]
 }
 
 # Loads of a net, looking through buffers and inverters

@@ -28,7 +28,7 @@ proc scan_source {net} {
         }
         if {[regexp {^(BUF|HB)} [$master getName]]} {
             set net [[$driver findITerm A] getNet]
-        } elseif {[regexp {^INV} [$master getName]]} {
+        } elseif {[regexp {^(INV|CKINVDC)} [$master getName]]} {
             incr inversions
             set net [[$driver findITerm A] getNet]
         } else {

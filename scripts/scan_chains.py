@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# scan_chains.py : chain lengths from the placement log, as plusargs
+# scan_chains.py : chain lengths and polarity, as plusargs
 # =============================================================================
 
 import argparse
@@ -9,6 +9,7 @@ import sys
 
 # The place stage's log or the chain list of the views
 REPORT = re.compile(r"^(?:scan chain (\d+):\s+(\d+) flip-flops|chain (\d+) length (\d+) )")
+INVERTING = re.compile(r"^chain (\d+) length \d+ .* inverting (yes|no)$")
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
 TIED_SCAN_IN = re.compile(r"\.SI\(spare_\w+_low\)")
 
@@ -22,6 +23,7 @@ def main():
     args = parser.parse_args()
 
     lengths = {}
+    inverting = {}
     try:
         with open(args.log) as log:
             for line in log:
@@ -29,6 +31,9 @@ def main():
                 if match:
                     chain, length = [int(group) for group in match.groups() if group is not None]
                     lengths[chain] = length
+                match = INVERTING.match(line.rstrip())
+                if match:
+                    inverting[int(match.group(1))] = int(match.group(2) == "yes")
         with open(args.netlist) as netlist:
             instances = SCAN_FLOP.findall(netlist.read())
     except OSError as error:
@@ -44,8 +49,14 @@ def main():
     if flops != sum(lengths.values()):
         sys.exit(f"scan_chains: FAIL: {args.netlist} holds {flops} scan flip-flops, the chains {sum(lengths.values())}")
 
+    # A chain list gives each chain's polarity, the place stage's log none
+    if inverting and sorted(inverting) != sorted(lengths):
+        sys.exit(f"scan_chains: FAIL: {args.log} gives the polarity of chains {sorted(inverting)} only")
+
+    plusargs = [f"+length{chain}={lengths[chain]}" for chain in sorted(lengths)]
+    plusargs += [f"+invert{chain}={inverting[chain]}" for chain in sorted(inverting)]
     with open(args.output, "w") as out:
-        out.write(" ".join(f"+length{chain}={lengths[chain]}" for chain in sorted(lengths)) + "\n")
+        out.write(" ".join(plusargs) + "\n")
     print(f"scan_chains: {args.chains} chains, {flops} flip-flops, {tied} tied spares off the chains")
 
 

@@ -7,11 +7,12 @@ design = "build/g1200/design.json"
 
 [vars]
 grade = "1200"
+layout = "build/g1200_rect/pnr"
 
 [files]
 synth = "build/g1200/synth/ncm.v"
-def = "build/g1200_rect/pnr/5_finish.def"
-gds = "build/g1200_rect/pnr/5_finish.gds"
+def = "$layout/5_finish.def"
+gds = "$layout/5_finish.gds"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -19,19 +20,19 @@ gds = "build/g1200_rect/pnr/5_finish.gds"
 
 [[rebuilt]]
 committed = "views/g1200_rect/ncm.lef"
-built = "build/g1200_rect/pnr/views/ncm.lef"
+built = "$layout/views/ncm.lef"
 
 [[rebuilt]]
 committed = "views/g1200_rect/ncm_*.lib"
-built = "build/g1200_rect/pnr/views/ncm_*.lib"
+built = "$layout/views/ncm_*.lib"
 
 [[rebuilt]]
 committed = "views/g1200_rect/ncm_*.sdc"
-built = "build/g1200_rect/pnr/views/ncm_*.sdc"
+built = "$layout/views/ncm_*.sdc"
 
 [[rebuilt]]
 committed = "views/g1200_rect/ncm_scan_chains.txt"
-built = "build/g1200_rect/pnr/views/ncm_scan_chains.txt"
+built = "$layout/views/ncm_scan_chains.txt"
 
 # -----------------------------------------------------------------------------
 # Extra benches

@@ -57,12 +57,20 @@ module ncm_scan_shift_tb;
   int length [CHAINS];
   int length_longest;
 
+  // Every SDFH stores its SI and drives QN, so a chain of buffers alone
+  // inverts when its length is odd. A chain list gives the polarity with
+  // its inverters counted, as +invertN.
+  int invert [CHAINS];
+
   initial begin
     length_longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
           length[chain] < 1 || length[chain] > LENGTH_MAX) begin
         $fatal(1, "SCAN-SHIFT FAIL: no valid +length%0d", chain);
+      end
+      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
+        invert[chain] = length[chain] % 2;
       end
       if (length[chain] > length_longest) begin
         length_longest = length[chain];
@@ -112,8 +120,7 @@ module ncm_scan_shift_tb;
   task automatic compare(int chain, int cycle);
     int   bit_index = cycle - length[chain];
     logic expected;
-    // Every SDFH stores its SI and drives QN, so an odd chain inverts
-    expected = sent[chain][bit_index] ^ length[chain][0];
+    expected = sent[chain][bit_index] ^ invert[chain][0];
     if (scan_out[chain] !== expected) begin
       errors++;
       if (errors <= 20) begin
