@@ -543,7 +543,7 @@ port-reference:
 	@mkdir -p $(REPORT_DIR)
 	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef REFERENCE='$(REFERENCE)' \
 	    $(PNR_CMD) scripts/port_reference.tcl > $(REPORT_DIR)/port_reference.log 2>&1 || { tail -20 $(REPORT_DIR)/port_reference.log; exit 1; }
-	grep -E 'mean clock arrival|^(over|nearest|footprint|given)|slack|reconvergence|external' $(REPORT_DIR)/port_reference.log
+	grep -E 'mean clock arrival|^(over|nearest|given)|slack|reconvergence|external' $(REPORT_DIR)/port_reference.log
 
 image: place
 	@rm -f $(PNR_DIR)/2_place.png

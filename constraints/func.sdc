@@ -50,17 +50,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Core clock interfaces
 # -----------------------------------------------------------------------------
 
-# A footprint may name the register that sign-off takes as the mean clock
-# arrival at SS. The flow's timer then credits the clocked port paths with the
-# same reconvergence as sign-off, which differs by up to 20 ps between
-# registers that are all within a picosecond of the mean.
 source /opt/signoff/sdc.tcl
-if {[info exists ::port_reference_pin] && $::port_reference_pin ne "" &&
-    [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set core_edge [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
-} else {
-    set core_edge [at_mean_arrival clk]
-}
+set core_edge [at_mean_arrival clk]
 
 # Symbol and estimate streams
 set stream_inputs  [get_ports {sym_tdata* sym_tuser* sym_tlast sym_tvalid est_tdata* est_tuser* est_tlast est_tvalid}]

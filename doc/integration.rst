@@ -517,3 +517,75 @@ outside the SRAMs, against 72.46 and 22.04 mW in grade 1125
 revision 2 (run 017), and its static drop is 1.54% (grade 1125
 1.26%), both estimates that rest on the SRAMs' typical-only views. The
 supply and the M9 pins of Section 4 serve both grades.
+
+12 Footprint R
+==============
+
+Footprint R is grade 1200 in a plain rectangle of 260.820 x 130.410 um,
+for a chip whose FFT output buffer lies west of the block. It has notched
+grade 1200's function, ``ID`` (0x4E434D02), clock limits and cycle counts
+(Section 11), and the same synthesized netlist. Its abstract, pins and
+layout are its own, so R and the notched footprint do not take each
+other's place.
+
+Both streams enter on the west edge on M4. Each pin is 0.024 um wide and
+0.084 um long and meets the die edge. Pin ``n`` of the symbol stream is
+centered at y = 66.204 + 0.336 n um and pin ``n`` of the estimate stream at
+y = 64.188 - 0.336 n um, so the handshake pins of both streams lie at the
+middle of the edge and the lanes run outward in antenna order. The orders
+of Sections 2.1 and 2.2 hold, and the positions are listed below.
+
+.. table:: Stream pins of R on the west edge
+
+   ==========  ===================================  ===================
+   n           Pins                                 y (um)
+   ==========  ===================================  ===================
+   0 to 2      sym_tvalid, sym_tready, sym_tlast    66.204 to 66.876
+   3 to 15     sym_tuser[0] to sym_tuser[12]        67.212 to 71.244
+   16 to 47    sym_tdata[0] to [31], antenna 0      71.580 to 81.996
+   48 to 79    sym_tdata[32] to [63], antenna 1     82.332 to 92.748
+   80 to 111   sym_tdata[64] to [95], antenna 2     93.084 to 103.500
+   112 to 143  sym_tdata[96] to [127], antenna 3    103.836 to 114.252
+   0 to 2      est_tvalid, est_tready, est_tlast    64.188 to 63.516
+   3 to 4      est_tuser[0], est_tuser[1]           63.180 to 62.844
+   5 to 36     est_tdata[0] to [31], antenna 0      62.508 to 52.092
+   37 to 68    est_tdata[32] to [63], antenna 1     51.756 to 41.340
+   69 to 100   est_tdata[64] to [95], antenna 2     41.004 to 30.588
+   101 to 132  est_tdata[96] to [127], antenna 3    30.252 to 19.836
+   ==========  ===================================  ===================
+
+The other pins are listed below. Positions along the east edge are
+measured from the south edge, those along the north and south edges from
+the west edge. Pins that are free within a range can move within it from
+one layout to the next, and ``views/g1200_rect/ncm.lef`` gives them as
+built.
+
+.. table:: Other pins of R
+
+   ========================================  ======  =====  ==========================
+   Pins                                      Edge    Layer  Position (um)
+   ========================================  ======  =====  ==========================
+   rpt_tready                                East    M4     y = 88.428
+   rpt_tvalid, rpt_tlast, rpt_tdata[63:0]    East    M4     y within 88.41 to 128.41
+   hclk, hresetn and the AHB-Lite pins       East    M4     y within 2.0 to 86.41
+   rst_n                                     North   M5     x = 108.012
+   scan_in[7:0], scan_en, test_mode          South   M5     x within 122.64 to 124.60
+   clk                                       South   M5     x within 165.80 to 167.76
+   scan_out[7:0]                             South   M5     x within 208.96 to 210.92
+   ========================================  ======  =====  ==========================
+
+The supply, the M9 pins and the SRAM supply budget of Section 4 hold for R.
+The views that belong to R are listed below.
+
+.. table:: Views of footprint R
+
+   ===================  ======================================================
+   View                 File
+   ===================  ======================================================
+   Abstract             ``views/g1200_rect/ncm.lef``
+   SDC, both modes      ``views/g1200_rect/ncm_func.sdc``, ``ncm_shift.sdc``
+   Timing models        ``views/g1200_rect/ncm_SS.lib``, ``ncm_TT.lib``,
+                        ``ncm_FF.lib``
+   Chain list           ``views/g1200_rect/ncm_scan_chains.txt``
+   GDS, netlist, SPEF   ``build/g1200_rect/pnr`` (``make g1200-rect``)
+   ===================  ======================================================

@@ -1068,9 +1068,12 @@ counts are those of grade 1125, so a symbol of 16 cells takes 1,722 cycles,
 
 Each grade has one settings file (``flow/settings_1125.tcl``,
 ``flow/settings_1200.tcl``) with the period, the crossing bounds of Section
-7.4, the Vt flavours and SLVT cap, the repair margins and floors and the
-clock-tree targets. The constraints, synthesis and every layout stage read
-the file that ``GRADE`` names. The differences are listed below.
+7.4, the Vt flavours and SLVT cap, the repair margins and the clock-tree
+targets. The constraints, synthesis and every layout stage read the file
+that ``GRADE`` names. The settings taken from one layout's reports (the SRAM
+clock feed, the route margins and the recovery floors) stand in the
+footprint's settings (Section 10.13), by grade. The differences are listed
+below.
 
 .. table:: Settings that differ between the grades
 
@@ -1099,6 +1102,133 @@ to 2 ps of hold on scan hops whose launching flip-flop drives swapped
 loads, whose RVT input pins are smaller, and grade 1125's recovery swapped
 clock gates in generate blocks to RVT, which gave grade 1200 61.9 ps of
 clock slew at TT against 60 (run 019).
+
+10.13 Footprint R
+-----------------
+
+Footprint R is grade 1200 in a plain 2:1 rectangle for a second chip of the
+family, whose FFT output buffer lies west of the block. It places grade
+1200's synthesized netlist unchanged, so its function, ``ID`` (0x4E434D02),
+bench, coverage, mutants and cycle counts are grade 1200's, and every target
+and margin of the grade applies. Everything that depends on the footprint
+stands in one settings file per footprint (``flow/footprint_notched.tcl``,
+``flow/footprint_rect.tcl``), which ``FOOTPRINT`` names: the outline, the
+pin sides and order, the abstract that fixes the placer's pins, the macro
+row and its keep-out, and the settings taken from the footprint's own
+reports. The notched footprint keeps its values and its order of commands,
+so both notched grades rebuild as released. R builds in ``build/g1200_rect``
+from the one synthesis of the grade (``make g1200-rect``).
+
+The outline follows the rule of Section 10.1 without the notch term. The
+core of a ``2 H`` by ``H`` die with the margin ``m`` of 1.08 um is
+``(2 H - 2 m) (H - 2 m)``, and the area at the floorplan stage counts the
+tap cells and the spare clusters. The derivation from R's own floorplan
+stage (``1_floorplan_area.rpt``) is listed below.
+
+.. table:: Derivation of R's outline
+
+   ==============================================  ==============
+   Item                                            Value
+   ==============================================  ==============
+   Standard cells after synthesis (41,663 cells)   5,452.6 um2
+   Growth by the scan flip-flop swap (9,511)       921.6 um2
+   Tap and end-cap cells (5,390)                   157.2 um2
+   Spare cells (52 clusters, 780 cells)            109.2 um2
+   Standard cells at the floorplan stage           6,640.5 um2
+   Macros, 8 x 16.72 x 84 um                       11,235.8 um2
+   Core needed at 54%                              33,104 um2
+   Height H from the core area                     130.28 um
+   Die height, rounded up to 483 rows              130.410 um
+   Die width, 4,830 sites                          260.820 um
+   Die area (goal 34,200 um2)                      34,014 um2
+   Core area                                       33,173 um2
+   Utilization at the floorplan stage              53.89%
+   ==============================================  ==============
+
+With 482 rows the floorplan stage would fill 54.11% of the core, so 483 is
+the least number of rows that the rule allows. The floorplan check holds
+R's die to whole rows and sites, to 2:1, and to this rule.
+
+Data flow from the west edge to the east edge. The pins are listed below.
+The stream pins are 0.084 um long and 0.024 um wide and meet the die edge.
+
+.. table:: Pin placement of R
+
+   ===========================================  ==================  =====  ===============================
+   Pins                                         Edge                Layer  Order and pitch
+   ===========================================  ==================  =====  ===============================
+   sym_tvalid, sym_tready, sym_tlast,           West                M4     Northward from y = 66.204 um,
+   sym_tuser[0:12], sym_tdata[0:127]                                       0.336 um
+   est_tvalid, est_tready, est_tlast,           West                M4     Southward from y = 64.188 um,
+   est_tuser[0:1], est_tdata[0:127]                                        0.336 um
+   rpt_tready                                   East                M4     Fixed at y = 88.428 um
+   rpt_tvalid, rpt_tlast, rpt_tdata[63:0]       East, north end     M4     Free within 88.41 to 128.41 um
+   hclk, hresetn and the AHB-Lite pins          East                M4     Free within 2.0 to 86.41 um
+   rst_n                                        North               M5     Fixed at x = 108.012 um
+   scan_in[7:0], scan_en, test_mode             South, gap 1        M5     Free within the gap
+   clk                                          South, gap 2        M5     Free within the gap
+   scan_out[7:0]                                South, gap 3        M5     Free within the gap
+   ===========================================  ==================  =====  ===============================
+
+Both streams keep the antenna order of Section 10.2, with the handshake
+pins at the middle of the west edge, where capture and its skid buffers
+sit. The exact positions are given in the integration notes.
+
+The die is 130 um high, too low for two rows of upright 84 um macros, so
+the eight macros stand in one row of 170.48 um along the south edge, in the
+facing pairs and order of Section 10.3, from x = 81.540 um to 252.020 um,
+7.72 um short of the core edge as in the notched footprint. The
+symbol-store pairs are nearest capture and the stream pins, and the
+filter-state pairs nearest the time filter and the power unit. The region
+west of the row (80.5 x 85.1 um) holds capture, and the place stage fails a
+macro that reaches into it. The strip north of the row is 43.1 um high and
+runs the whole width.
+
+The positions of the row and of the clock, reset and enable pins follow
+from the risk paths of Section 10.12 and the integration notes, Section 11.
+
+* The ``rpt_*`` pins stay at the north end of the east edge, with
+  ``rpt_tready`` at the south end of their range. The ``pipe_en`` root sits
+  beside it and the tree runs west along the strip north of the macros,
+  which is continuous over the whole width with the row on the south edge.
+  The enable paths keep +47.2 ps at placement with ideal clocks, against
+  +82.7 ps in the notched footprint (run 018), in a strip 9.3 um lower
+  (run 021).
+* ``rst_n`` feeds the reset gating of ``sym_tready`` and ``est_tready`` on
+  the west edge and of ``rpt_tvalid`` on the east edge, about 260 um apart.
+  On the north edge at x = 108 um it lies about 173 um (Manhattan) from
+  either group, as far as ``rst_n`` lay from ``sym_tready`` in the notched
+  footprint, where that path kept +35.2 ps at SS (run 019). The placer
+  puts each output gate of the gating beside its pin and repair buffers
+  the branches, and the paths keep +119.6, +122.1 and +136.7 ps at
+  placement (run 021). The gating is not placed by hand.
+* ``clk`` enters in the gap between the second and third macro pairs, near
+  the middle of the row, so that the tree's root is central. The scan pins
+  keep the gaps of Section 10.2.
+
+The power grid keeps the layers, widths and pitches of Section 10.4, and
+the spare clusters the kinds of Section 10.9. The lattice is fitted to the
+region west of the row and to the north strip, with a column in each pin
+channel and east of the row, which gives 52 clusters, every placed cell
+within 30 um of a complete cluster.
+
+The settings taken from R's own reports are listed below.
+
+.. table:: Settings from R's reports
+
+   ==================================  =================================  ==========================================================
+   Setting                             Value                              Report (run 022)
+   ==================================  =================================  ==========================================================
+   SRAM clock buffer feed              one level above the leaf, for all  core skew 53.4 ps against 80 (``3_cts_skew.log``)
+   Hold margin at the route stage      20 ps                              at most 15.8 ps lost to extraction (``4_route_hold_loss.rpt``)
+   Vt recovery floors                  +13 ps setup, +10 ps hold          flow 2.0 ps under sign-off in setup, 1.0 ps over in hold
+   ==================================  =================================  ==========================================================
+
+The gate split of the clock tree stage adds the split copies' scan enables
+to their gate's ``scan_en`` net. On R one net came to 68 loads against the
+limit of 64, so a net over the limit hands the copies to a buffer of its
+own. The notched layouts stay at 48 loads or fewer, and the stage does not
+change them.
 
 11 Sizing
 ==========

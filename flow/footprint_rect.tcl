@@ -63,8 +63,3 @@ set route_hold_floor_ps   -5.0
 set recovery_margin_ps   32.0
 set eco_wns_floor_ps     13.0
 set eco_hold_floor_ps    10.0
-
-# Sign-off's reference register for the port budgets at SS on R's layout
-# (timing/func/SS/sta.tsv of its sign-off run), taken by the flow's
-# constraints once the tree stands
-set port_reference_pin   {u_datapath.u_tfilter.g_state[5].u_state.q[97]$_DFF_P_/CLK}

@@ -41,9 +41,6 @@ dict for {scene pins} $arrivals {
     puts [format "%-10s mean clock arrival %6.1f ps over %d registers" $scene $mean [dict size $pins]]
     lappend candidates "nearest at $scene" [get_full_name $nearest]
 }
-if {[info exists ::port_reference_pin] && $::port_reference_pin ne ""} {
-    lappend candidates "footprint setting" $::port_reference_pin
-}
 if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
     lappend candidates given $::env(REFERENCE)
 }
