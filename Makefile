@@ -541,7 +541,7 @@ REFERENCE ?=
 
 port-reference:
 	@mkdir -p $(REPORT_DIR)
-	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef REFERENCE='$(REFERENCE)' \
+	$(LAYOUT_ENV) ODB=$(PNR_DIR)/5_finish.odb SPEF=$(PNR_DIR)/5_finish.spef REFERENCE='$(value REFERENCE)' \
 	    $(PNR_CMD) scripts/port_reference.tcl > $(REPORT_DIR)/port_reference.log 2>&1 || { tail -20 $(REPORT_DIR)/port_reference.log; exit 1; }
 	grep -E 'mean clock arrival|^(over|nearest|given)|slack|reconvergence|external' $(REPORT_DIR)/port_reference.log
 
@@ -651,8 +651,8 @@ mutant-proof-seq: | build
 # -----------------------------------------------------------------------------
 
 # Steps joined by + run side by side, with the cores shared among them
-CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv g1200-equiv g1200-equiv-fault \
-	early g1200-early g1200-rect-early check g1200-rect-check vt-mix spare-reach reset-x restart scan-shift rev2-sim \
+CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv+g1200-equiv+g1200-equiv-fault \
+	early+g1200-early+g1200-rect-early check g1200-rect-check vt-mix spare-reach reset-x restart scan-shift rev2-sim \
 	mutant-proof g1200-crossing crossing-fault
 CI_CORES ?= 15
 

@@ -17,7 +17,9 @@ taken on the plan for revision 2, a change of function in metal on the
 spares of release 1.2, before its change list was written. Findings DR-17
 to DR-21 were taken on the plan for speed grade 1200, which was first
 written for 1.25 GHz with the stream budgets scaled to the period, and moved
-it to 1.2 GHz with the budgets of the specification kept. The cover column
+it to 1.2 GHz with the budgets of the specification kept. Findings DR-22 to
+DR-25 were taken on the plan for footprint R, grade 1200 in a plain
+rectangle, before its floorplan was built. The cover column
 names the testbench run (``+test=NAME``) or the layout run that shows the
 case.
 
@@ -156,3 +158,23 @@ and the cover.
      - The bench compares the cycle counters exactly with the model, so a pipeline stage added for the grade fails it although the 1,800-cycle bound holds.
      - A change for the grade keeps every cycle count. The grade's first layout closed on revision 2's RTL unchanged, so no patch of its own exists.
      - The locked bench's workload on the grade's RTL and netlists gives 1,722 cycles for 16 cells (runs 019, 020).
+   * - DR-22
+     - high
+     - The outline goal does not follow the outline rule. With about 17,870 um2 at the floorplan stage, 54% needs 483 rows, a die of 260.82 x 130.41 um and 34,014 um2, over the draft goal of 34,000, and the draft's 261 x 130 um is off the row grid and not 2:1.
+     - R's die is derived in rows and sites from its own floorplan-stage area with taps and spares (specification, Section 10.13), and the goal is 34,200 um2.
+     - The floorplan check holds R to whole rows and sites, 2:1 and the least number of rows within 54% (17,876.3 um2, 483 rows at 53.89%, 482 at 54.11%), and sign-off's goals on ``ncm_1200_rect`` (runs 021, 023).
+   * - DR-23
+     - high
+     - Parts of the flow that depend on the footprint stay notched: pins without a place come from ``views/ncm.lef``, the place stage fails macros west of the notch's edge, and the floorplan check wants a 12-point die with a notch.
+     - The pin abstract, the place stage's macro keep-out and the check's outline tests are footprint settings, with the notched values and command order unchanged.
+     - R's placement and its floorplan check in CI, and ``make signoff`` rebuilding grade 1125 to ``eco/start.sha1`` (runs 021, 023).
+   * - DR-24
+     - high
+     - No CI step proves the netlist that R places. CI proves grade 1125's netlist, while grade 1200's, placed by both footprints, is proved by sign-off alone.
+     - CI proves grade 1200's synthesized netlist against the grade's patched sources through the tool steps, like grade 1125's.
+     - ``make g1200-equiv`` in CI, and ``make g1200-equiv-fault``, which passes only when the proof finds the one gate changed in a copy of the netlist (run 023).
+   * - DR-25
+     - high
+     - Settings tuned on the notched layout bind R, and an edit of the grade's settings reruns notched grade 1200 and breaks its committed views.
+     - The SRAM clock feed, the route margins and the recovery floors move into each footprint's settings, with the notched values unchanged, and R sets its own from its own reports.
+     - Notched grade 1200's views held by sign-off's rebuilt check, and R's clock-tree, hold-loss and correlation reports (runs 022, 023).

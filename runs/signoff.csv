@@ -27,6 +27,20 @@ ncm_1200,setup_slack_ns,0.034877
 ncm_1200,synth_cells,41655
 ncm_1200,timed_endpoints,51388
 ncm_1200,wire_length_um,286491
+ncm_1200_rect,bench_symbol_cycles,1722
+ncm_1200_rect,cell_area_um2,6939.07
+ncm_1200_rect,core_area_um2,33173.1
+ncm_1200_rect,die_area_um2,34013.5
+ncm_1200_rect,excepted_endpoints,5819
+ncm_1200_rect,exceptions,18
+ncm_1200_rect,hold_slack_ns,0.016454
+ncm_1200_rect,max_delays_ns,24.679
+ncm_1200_rect,period_ns,0.833
+ncm_1200_rect,power_mw,75.572
+ncm_1200_rect,setup_slack_ns,0.0331
+ncm_1200_rect,synth_cells,41655
+ncm_1200_rect,timed_endpoints,51556
+ncm_1200_rect,wire_length_um,286852
 ncm_eco_trial,bench_symbol_cycles,1722
 ncm_eco_trial,cell_area_um2,6951.03
 ncm_eco_trial,core_area_um2,38070.9
