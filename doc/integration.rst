@@ -575,7 +575,14 @@ built.
    ========================================  ======  =====  ==========================
 
 The supply, the M9 pins and the SRAM supply budget of Section 4 hold for R.
-The views that belong to R are listed below.
+Its clock tree has a root and sinks of its own, with an insertion delay
+from ``clk`` to the registers of 237 to 310 ps at SS and 140 to 183 ps at
+FF (``make limits``, run 023), 18 to 28 ps more than notched grade 1200's at SS,
+so a top level takes the stream setup and hold of R from R's own timing
+models. R draws 75.57 mW at the workload (TT, run 023), 23.62 mW of it
+outside the SRAMs, and its static drop is 1.17%, both estimates that rest
+on the SRAMs' typical-only views. The views that belong to R are listed
+below.
 
 .. table:: Views of footprint R
 

@@ -618,3 +618,160 @@ The items below were left open or estimated at release 1.4.
   on random simulation for 455 of 29,777 compare points.
 - Leakage at TT stays pending (``leakage_tt_mw``) for both grades, and the
   SRAM figures remain estimates from the typical-only views.
+
+6 Release 1.5
+=============
+
+Release 1.5 adds footprint R, grade 1200 in a plain 2:1 rectangle of
+260.820 x 130.410 um for a second chip of the family, whose FFT output
+buffer lies west of the block. R places grade 1200's synthesized netlist
+unchanged, so its function (``ID`` 0x4E434D02), bench, coverage, mutants,
+cycle counts and clock limits are grade 1200's. The streams enter on the
+west edge, and the reports and AHB-Lite leave on the east edge. R builds
+in ``build/g1200_rect`` (``make g1200-rect``), signs off with
+``signoff/ncm_1200_rect.toml`` and hands off its own views under
+``views/g1200_rect/``. Its outline, pins and macro row are derived in the
+specification, Section 10.13, and its pins and views are given in the
+integration notes, Section 12.
+
+The settings that depend on the footprint moved into one file per
+footprint, with the notched values and command order unchanged, and one
+``make signoff`` from a clean clone of commit ``1a13fa5`` rebuilt release
+1.2's routed DEF and netlist to ``eco/start.sha1``, revision 2 and notched
+grade 1200 bit for bit, and R, and gave ``SIGNOFF PASS`` for ``ncm``,
+``ncm_rev2``, ``ncm_1200`` and ``ncm_1200_rect`` with the release bars
+judged (run 023).
+
+6.1 Figures
+-----------
+
+The table compares notched grade 1200 (run 020, rebuilt bit for bit in run
+023) with footprint R (run 023). Timing is sign-off's, the risk paths are
+the flow's tables on the routed layouts (runs 019 and 022), and the
+project's reports give the hold buffers and leakage.
+
+.. list-table:: Notched grade 1200 against footprint R
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Grade 1200, notched (run 020)
+     - Footprint R (run 023)
+   * - Die, bounding box
+     - 279.18 x 139.59 um, 38,971 um2, notch 97.74 x 55.89 um
+     - 260.82 x 130.41 um, 34,014 um2 (goal 34,200)
+   * - Core area
+     - 32,608 um2 (sign-off's bounding box 38,071 um2)
+     - 33,173 um2
+   * - Utilization at the floorplan stage
+     - 54.8% (17,865 um2)
+     - 53.9% (17,876 um2)
+   * - Utilization of the core's bounding box at sign-off
+     - 48.2%
+     - 55.3%
+   * - Wire length
+     - 286,491 um
+     - 286,852 um
+   * - Setup slack, SS func, and worst path
+     - +34.9 ps, ``rst_n`` through the reset gating to ``sym_tready``
+     - +33.1 ps, rotator output into the time filter's lead register
+   * - Hold slack, FF, and worst path
+     - +10.7 ps, filter-state write buffer into SRAM write data
+     - +16.5 ps, a scan hop between symbol-store hold registers
+   * - ``rpt_tready`` to the clock-gate enables, SS (flow)
+     - +80.3 ps
+     - +75.5 ps
+   * - ``rst_n`` to ``sym_tready``, ``est_tready``, ``rpt_tvalid``, SS (flow)
+     - +35.2, +50.8, +68.3 ps
+     - +33.5, +44.7, +40.6 ps
+   * - The same paths at SS (sign-off)
+     - +34.9 ps at ``sym_tready`` (the worst path)
+     - +37.1, +48.9, +42.8 ps
+   * - Core skew, sign-off (project script, routed DEF)
+     - 40.3 ps (48.7 ps)
+     - 30.6 ps (53.4 ps)
+   * - Mean clock insertion delay, SS (sign-off)
+     - 250 ps
+     - 278 ps
+   * - Hold buffers (``make reports``)
+     - 2,266
+     - 1,251
+   * - SLVT share of cells (routed)
+     - 8.1%
+     - 7.7%
+   * - Static IR drop, worst rail
+     - 1.54%
+     - 1.17%
+   * - Power at the workload, TT (estimate)
+     - 75.22 mW
+     - 75.57 mW
+   * - Power without the SRAMs
+     - 23.17 mW
+     - 23.62 mW
+   * - Leakage, TT (``make reports``)
+     - 1.063 mW (standard cells 0.032)
+     - 1.062 mW (standard cells 0.031)
+   * - Leakage, SS 100 C (``make reports``)
+     - 1.276 mW (standard cells 0.245)
+     - 1.268 mW (standard cells 0.237)
+   * - Symbol time, 16 cells
+     - 1,722 cycles, 1.434 us
+     - 1,722 cycles, 1.434 us
+
+The routed layout of footprint R is drawn below (``make image-g1200-rect``).
+
+.. figure:: g1200_rect.png
+   :alt: Footprint R
+
+   Routed layout of footprint R
+
+6.2 Changes
+-----------
+
+The flow changed as listed below.
+
+- Every setting that depends on the footprint stands in
+  ``flow/footprint_notched.tcl`` or ``flow/footprint_rect.tcl``, which
+  ``FOOTPRINT`` names: the outline, the pin sides, the abstract that fixes
+  the placer's pins, the macro row and the place stage's macro keep-out,
+  and the SRAM clock feed, route margins and recovery floors, which came
+  from the grade settings. The floorplan check's outline tests follow the
+  footprint and hold R to its outline rule (run 021).
+- Both footprints place the one synthesis of grade 1200 (``make
+  g1200-synth``), and ``make signoff`` builds the four layouts, runs the
+  four sign-off configurations side by side (4 jobs each) and the
+  project's own checks on each.
+- The clock tree stage hands split clock-gate copies that take a
+  ``scan_en`` net over 64 loads to a buffer of their own, the chain list
+  counts ``CKINVDC`` cells as inverters, and the scan-shift bench takes
+  each chain's polarity from the chain list (run 022). The notched layouts
+  are unchanged by all three.
+- CI proves grade 1200's synthesized netlist equal to its patched sources
+  and shows the proof failing on a netlist with one gate changed, places
+  all three layouts side by side, runs ``signoff run --early`` on each and
+  the floorplan check on R, and prints each step's wall time (run 023).
+- ``make port-reference`` reports the registers that the constraints and
+  sign-off take as the port budgets' clock (run 022).
+
+6.3 Open and estimated
+----------------------
+
+The items below were left open or estimated at release 1.5.
+
+- The flow reads R's clocked output paths about 29 ps under sign-off. The
+  register that the two timers take as the mean clock arrival differs, but
+  it changes the flow's figure by 0.5 ps. The cause is how each timer
+  counts that register's arrival: the flow's timer takes it early with the
+  reconvergence credit of the shared tree, and OpenROAD's timer, which
+  sign-off runs, takes it late without credit. Sign-off's pick moved with
+  each of R's three layouts, so the flow cannot hold it, and the 3 ps that
+  the flow's port paths were to come within is met for input budgets
+  (1.3 ps) but not for output budgets. The paths from ``rst_n``, which take
+  no clock, read 2.2 to 4.2 ps under sign-off (run 022).
+- The M6 and M7 rule of the specification, Section 6, is not applied to
+  the ``pipe_en`` tree of R, and the reset gating is placed by the placer.
+  The enable paths keep +75.5 ps and the reset paths at least +33.5 ps at
+  SS on the routed layout, so no report asked for either.
+- The items of release 1.4 (Section 5.3) still stand for notched grade
+  1200, and the crossing bench, mutants, ``rtl`` check, leakage and SRAM
+  estimates hold for R as they hold for it.

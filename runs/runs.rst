@@ -25,7 +25,10 @@ and 016 R its recorded sign-off. In run 017, R2 is revision 2 and T the
 trial, both rebuilt with the block. Runs 018 to 020 are speed grade 1200
 at 0.833 ns, whose placement is timed with ideal clocks; rows 019 B and
 019 G are the sign-off of two of its layouts (record 019), and in run 020
-R2 is revision 2 and G grade 1200, all three rebuilt together.
+R2 is revision 2 and G grade 1200, all three rebuilt together. Runs 021 to
+023 are footprint R. Rows 022 A, B and C are its first three routes
+(record 022); C's sign-off was stopped after its timing, and B is the
+layout that run 023 rebuilt.
 
 .. table:: Runs
 
@@ -58,4 +61,8 @@ R2 is revision 2 and G grade 1200, all three rebuilt together.
    020-release-1.4        sign-off    +32.9      0           +10.6      0         0       0         6,951
    020-release-1.4 R2     sign-off    +32.9      0           +10.6      n/a       0       0         6,951
    020-release-1.4 G      sign-off    +34.9      0           +10.7      0         0       0         6,966
+   021-rect-placement     placement   -17.6      -55.1       +2.1       4         n/a     n/a       6,890
+   022-rect-route A       sign-off    +31.9      0           +14.5      0         0       0         6,936
+   022-rect-route B       sign-off    +33.1      0           +16.5      0         0       0         6,939
+   022-rect-route C       timing      +33.3      0           +11.5      0         0       n/a       n/a
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
