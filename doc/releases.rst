@@ -640,7 +640,8 @@ footprint, with the notched values and command order unchanged, and one
 1.2's routed DEF and netlist to ``eco/start.sha1``, revision 2 and notched
 grade 1200 bit for bit, and R, and gave ``SIGNOFF PASS`` for ``ncm``,
 ``ncm_rev2``, ``ncm_1200`` and ``ncm_1200_rect`` with the release bars
-judged (run 023).
+judged (run 023). The metal-only trial passes its sign-off on the same
+build.
 
 6.1 Figures
 -----------

@@ -1145,12 +1145,14 @@ stage (``1_floorplan_area.rpt``) is listed below.
    Utilization at the floorplan stage              53.89%
    ==============================================  ==============
 
-With 482 rows the floorplan stage would fill 54.11% of the core, so 483 is
+With 482 rows and 4,820 sites the floorplan stage would fill 54.11% of the
+core, so 483 is
 the least number of rows that the rule allows. The floorplan check holds
 R's die to whole rows and sites, to 2:1, and to this rule.
 
-Data flow from the west edge to the east edge. The pins are listed below.
-The stream pins are 0.084 um long and 0.024 um wide and meet the die edge.
+Data flow from the west edge to the east edge, and the pins are placed
+as listed below. The stream pins are 0.084 um long and 0.024 um wide and
+meet the die edge.
 
 .. table:: Pin placement of R
 

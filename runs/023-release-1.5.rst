@@ -83,6 +83,10 @@ The own checks printed, by configuration::
 The reports gave 1,879, 2,266 and 1,251 hold buffers and leakage at TT of
 1.057, 1.063 and 1.062 mW for grade 1125, notched grade 1200 and R.
 
+``make eco-trial`` on the same build then gave::
+
+    SIGNOFF PASS ncm_eco_trial: 31 passed; not applicable: antenna, levels, faults
+
 CI ran ``.ci/run`` on a clean clone of commit ``1a13fa5`` with an empty
 ``HOME``, on this machine with nothing else running, and printed the step
 times below (16 passed, 0 failed, 12 minutes 3 seconds of wall time). The
