@@ -622,7 +622,8 @@ The items below were left open or estimated at release 1.4.
 6 Release 1.5
 =============
 
-Release 1.5 adds footprint R, grade 1200 in a plain 2:1 rectangle of
+Release 1.5 (commit ``3966008``, run 023 on a clean build of commit
+``1a13fa5``) adds footprint R, grade 1200 in a plain 2:1 rectangle of
 260.820 x 130.410 um for a second chip of the family, whose FFT output
 buffer lies west of the block. R places grade 1200's synthesized netlist
 unchanged, so its function (``ID`` 0x4E434D02), bench, coverage, mutants,

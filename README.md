@@ -24,7 +24,7 @@ rectangle with an abstract of its own. Each level is listed below.
 | `ncm` | grade 1125, revision 1 | 1.2 | `441086a` | `441086a` | `views/` | yes, run 023 |
 | `ncm_rev2` | grade 1125, revision 2 | 1.3 | `e61b1ad` | `16c0eff` | `views/rev2/` | yes, run 023 |
 | `ncm_1200` | grade 1200 | 1.4 | `42ad5fa` | `1dd5062` | `views/g1200/` | yes, run 023 |
-| `ncm_1200_rect` | grade 1200, footprint R | 1.5 | see the release notes | `1a13fa5` | `views/g1200_rect/` | yes, run 023 |
+| `ncm_1200_rect` | grade 1200, footprint R | 1.5 | `3966008` | `1a13fa5` | `views/g1200_rect/` | yes, run 023 |
 
 For release 1.5, one `make signoff` at `1a13fa5` rebuilt all four
 layouts, the notched ones bit for bit, and each gave `SIGNOFF PASS` with
