@@ -203,12 +203,17 @@ ignored.
 ==================
 
 Both resets are asserted asynchronously and released through two-stage
-synchronizers, so each clock must run while its reset is released. The
-sequence below is the normal one at power-up.
+synchronizers, so each clock must run while its reset is released. Every
+reset, also of one domain alone, is held for at least four periods of each
+clock. A clock may stand while its own reset is asserted. While ``hresetn``
+is asserted, ``rst_n`` is released only after ``hclk`` has run for four
+cycles in that reset, because the bridge request register is cleared only
+on an ``hclk`` edge.
+
+The sequence below is the normal one at power-up.
 
 #. Assert ``rst_n`` and ``hresetn`` with ``test_mode`` and ``scan_en`` low.
-#. Start ``clk`` and ``hclk`` and hold both resets for at least four cycles
-   of each clock.
+#. Start ``clk`` and ``hclk`` and hold both resets as the rule above asks.
 #. Release both resets. ``sym_tready`` and ``est_tready`` rise after the
    second ``clk`` edge after the release, so the first transfer completes at
    the third edge.
@@ -466,6 +471,8 @@ cycle. Firmware therefore cannot tell the grades apart, and the grade of a
 part is known from the views that the top level was built with.
 
 The clock limits of each part are listed below, at SS (0.63 V, 100 C).
+These are upper limits. Either clock may run at any lower frequency, in any
+ratio to the other.
 
 .. table:: Clock limits by grade
 

@@ -223,6 +223,8 @@ The effect of each reset is listed below.
                    accesses end with ERROR while the core is in reset, also one
                    that was waiting on the core when the reset came. After
                    release, each stream is discarded up to its next ``tlast``.
+                   A report whose beat 0 was taken loses its beat 1, so the
+                   next beat is beat 0 of a later report.
    hresetn low     ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is
                    low. In the two ``hclk`` cycles after ``hresetn`` rises
                    ``hreadyout`` is low, so a transfer started in the first cycle
@@ -258,9 +260,10 @@ is listed below.
                                                    No report is lost or repeated.
    AHB access during a core reset                  ERROR response, no effect. The release
                                                    reaches the fabric domain through a
-                                                   synchronizer, so an access up to three
-                                                   ``hclk`` cycles after ``rst_n`` rises may
-                                                   still end with ERROR.
+                                                   synchronizer, so an access whose address
+                                                   phase ends up to two ``clk`` cycles plus
+                                                   three ``hclk`` cycles after ``rst_n``
+                                                   rises may still end with ERROR.
    AHB write to STATUS in the cycle a new error    The new error bit is set, whatever was written.
    is detected
    Rev. 2: AHB write to STATUS in the cycle a      ``STATUS.SAT`` is set, whatever was written.

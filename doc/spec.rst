@@ -128,8 +128,10 @@ the raw sample ``y``::
 
 and accumulates it over the symbol's 1,200 samples into a 40-bit unsigned
 accumulator. A sum that would exceed 2^40 - 1 saturates there and sets the
-symbol's RSSI saturation flag. Capture takes the carrier's ``SERV_PCI`` at
-the first beat of the symbol. With every component at full scale, 1,200 terms reach
+symbol's RSSI saturation flag. Capture takes the carrier's ``SERV_PCI`` when
+it starts the symbol, after the first beat of each stream is accepted and
+before the third beat of either is. With every component at full scale,
+1,200 terms reach
 2.58 * 10^12, above 2^40; saturation starts where the RMS level of each
 component exceeds about -3.7 dBFS.
 
@@ -364,7 +366,8 @@ in the next cycle. The write buffer is not held by ``pipe_en``, so when that
 cycle is a stall the write takes place in the stall.
 
 A conflict is a cycle in which the write buffer holds an update and the
-state read of that cycle addresses the same bank. In a conflict cycle the
+pending state read addresses the same bank, whether or not report
+backpressure also stalls that cycle. In a conflict cycle the
 write retires, ``pipe_en`` is low, and the read follows in the next cycle. A
 stall never changes the distance in ticks between two pipeline stages, so the
 write buffer is the only way a conflict clears.
@@ -413,6 +416,8 @@ After the last pair of a cell, the divider forms RSRQ and the report unit
 sends one report of two 64-bit beats for that cell, with ``rpt_tlast`` on the
 second beat. Reports leave in table order within a symbol, and symbols in the
 order they were captured. The beat layout is given in the interface document.
+The report FIFO holds two beats, and the time from a cell's last pair to its
+report is free.
 
 5 Input framing and errors
 ==========================
@@ -432,7 +437,7 @@ streams beat by beat and checks each symbol as follows.
   discarded, each stream is discarded up to and including its own ``tlast``,
   and ``STATUS.FRAME`` is set.
 * After a reset of the core domain, each stream is discarded up to and
-  including its next ``tlast``.
+  including its next ``tlast``, and no STATUS bit is set.
 
 A discarded symbol never becomes full in the symbol store and produces no
 report. Carrying the tag fixes the case where a reset or a framing error
