@@ -24,7 +24,8 @@ into ``pipe_en``.
    clk                 in     1              Core clock, 1.125 GHz
    rst_n               in     1              Core reset, active low, asynchronous assert
    hclk                in     1              Fabric clock, 400 MHz
-   hresetn             in     1              Fabric reset, active low, asynchronous assert
+   hresetn             in     1              Fabric reset, active low, asynchronous assert,
+                                             release after a rising ``hclk`` edge
    sym_tdata           in     128     clk    FFT output, one subcarrier of four antennas
    sym_tuser           in     13      clk    Symbol tag, carrier, slot, symbol
    sym_tlast           in     1       clk    Last subcarrier of a symbol
@@ -226,9 +227,11 @@ The effect of each reset is listed below.
                    A report whose beat 0 was taken loses its beat 1, so the
                    next beat is beat 0 of a later report.
    hresetn low     ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is
-                   low. In the two ``hclk`` cycles after ``hresetn`` rises
-                   ``hreadyout`` is low, so a transfer started in the first cycle
-                   after the reset waits and is then taken. A request
+                   low. From the first ``hclk`` edge after ``hresetn`` rises, the
+                   slave takes every address phase that selects it, whatever drives
+                   ``hready``, so a transfer started in the first cycle after the
+                   reset is taken. Its data phase waits at least two cycles, until
+                   the bridge synchronizers show the core's state again. A request
                    already passed to the core completes there with its own address
                    and data. The core keeps running. After release, no new request
                    starts until the core's acknowledge of the old one has fallen,

@@ -40,16 +40,28 @@ from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata", "u_regs
 reason = "held while the request or acknowledge is up, and read only after its synchronizer has risen"
 
 # The scan flip-flops have no asynchronous reset, so control registers sample
-# the synchronizer's output on their data pins. Its clear asserts at once and
-# its output then stays low for at least two clock edges, so a register that
-# samples the falling edge late is still reset one cycle later. The stream
-# ready and valid outputs and the AHB response take the assertion directly,
-# as the specification requires (Section 7.2).
+# the core reset synchronizer's output on their data pins. Its clear asserts
+# at once and its output then stays low for at least two clock edges, so a
+# register that samples the falling edge late is still reset one cycle later.
+# The stream ready and valid outputs take the assertion directly, as the
+# specification requires (Section 7.2).
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion through the reset synchronizer's clear, synchronous release after two stages; registers sample it synchronously and the reset stays low for two edges after any assertion"
+
+# The fabric reset is released after a rising hclk edge, as AHB-Lite releases
+# it, and the fabric registers sample it directly (specification, Section
+# 7.2). At the edge before the release the masters are still in reset and
+# drive IDLE, so a register that sees the release an edge early or late loads
+# its reset value either way. It clears the bridge synchronizers at once, and
+# forces hreadyout and hresp while it is low.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release after a rising hclk edge as AHB-Lite gives it; the fabric registers sample it and load their reset value at the release edge either way, since no transfer selects the slave there"
 
 [[crossing]]
 scheme = "other"

@@ -49,8 +49,13 @@ module ncm_crossing_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  // Single slave, so the bus ready is the slave's own
-  assign hready = hreadyout;
+  // Bus ready, the slave's own unless a multiplexer with a default slave
+  // is selected, and then the ready of the slave in the data phase
+  bit   bus_mux       = 1'b0;
+  logic default_phase = 1'b1;
+  logic default_ready = 1'b1;
+
+  assign hready = bus_mux && default_phase ? default_ready : hreadyout;
 
   ncm dut (.*);
 
@@ -188,7 +193,7 @@ module ncm_crossing_tb;
     end
   endtask
 
-  always @(posedge hclk) begin
+  always @(posedge hclk iff !bus_mux) begin
     logic        write;
     logic [11:0] address;
     logic [31:0] wdata;
@@ -254,6 +259,7 @@ module ncm_crossing_tb;
 
   int unsigned fabric_edges       = 0;
   int unsigned fabric_change_edge = 0;
+  int unsigned fabric_reset_edge  = 0;
   realtime     fabric_change_time = 0.0;
   realtime     fabric_lead        = 0.0;
   realtime     fabric_lead_min    = 1.0e6;
@@ -322,7 +328,7 @@ module ncm_crossing_tb;
     held = fabric_edges - fabric_change_edge;
     if (held == 1) fabric_lead = $realtime - fabric_change_time;
     if (checking && 2'(dut.u_ahb.state) == AHB_REQUEST && dut.u_ahb.ack_n !== 1'b1 &&
-        dut.hrst_sync_n === 1'b0) begin
+        fabric_edges == fabric_reset_edge + 1) begin
       fabric_reset_loads++;
     end else if (checking && 2'(dut.u_ahb.state) == AHB_REQUEST && dut.u_ahb.ack_n !== 1'b1) begin
       fabric_samples++;
@@ -354,6 +360,7 @@ module ncm_crossing_tb;
       #(real'($urandom_range(400, 40)));
       #(real'($urandom_range(fabric_period)) / 1000.0);
       hresetn = 1'b0;
+      fabric_reset_edge = fabric_edges;
       #(real'($urandom_range(3 * fabric_period, fabric_period + fabric_period / 4 + 2 * jitter)) / 1000.0);
       hresetn = 1'b1;
     end
@@ -457,9 +464,214 @@ module ncm_crossing_tb;
     run_segment( 888, 2500, 15, 1000, 1'b1);
     checking = 1'b0;
 
+    first_cycle_phase();
     report();
     $finish;
   end
+
+  // ==========================================================================
+  // First cycles after a fabric reset, behind a bus multiplexer
+  // ==========================================================================
+
+  // With a second slave on the bus, hready is the ready of the data phase in
+  // progress and can be high while this slave's hreadyout is low. After a
+  // reset the data phase belongs to the default slave, so an address phase
+  // driven in the first cycle after the release ends at the next edge and
+  // must be taken there.
+
+  typedef struct {
+    bit          active;
+    bit          select;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    string       name;
+  } transfer_t;
+
+  localparam logic [31:0] ALL_BITS = 32'hFFFF_FFFF;
+  localparam logic [31:0] ID_MASK  = 32'hFFFF_FF00;
+  localparam logic [31:0] ID_VALUE = 32'h4E43_4D00;
+
+  int first_resets    = 0;
+  int first_transfers = 0;
+  int first_failures  = 0;
+  int default_waits   = 0;
+  int default_left    = 0;
+
+  // Default slave and the multiplexer's data-phase select
+  always @(posedge hclk iff bus_mux) begin
+    if (!hresetn) begin
+      default_phase <= 1'b1;
+      default_ready <= 1'b1;
+    end else if (hready) begin
+      default_phase <= !hsel;
+      default_left   = !hsel && htrans[1] ? default_waits : 0;
+      default_ready <= default_left == 0;
+    end else if (default_phase) begin
+      default_left--;
+      default_ready <= default_left == 0;
+    end
+  end
+
+  function automatic transfer_t bus_idle();
+    return '{active: 1'b0, select: 1'b0, write: 1'b0, address: '0, data: '0, mask: '0, name: "idle"};
+  endfunction
+
+  function automatic transfer_t default_read();
+    return '{active: 1'b1, select: 1'b0, write: 1'b0, address: '0, data: '0, mask: '0,
+             name: "default slave read"};
+  endfunction
+
+  // Read data are checked under mask, write data go out as given
+  function automatic transfer_t slave_transfer(bit write, logic [11:0] address, logic [31:0] data,
+                                               logic [31:0] mask, string name);
+    return '{active: 1'b1, select: 1'b1, write: write, address: address, data: data, mask: mask,
+             name: name};
+  endfunction
+
+  // Hexadecimal with x for the digits outside the mask
+  function automatic string masked_hex(logic [31:0] value, logic [31:0] mask);
+    string text;
+    text = "";
+    for (int digit = 7; digit >= 0; digit--) begin
+      text = {text, mask[4 * digit +: 4] == 4'h0 ? "x" : $sformatf("%h", value[4 * digit +: 4])};
+    end
+    return text;
+  endfunction
+
+  task automatic finish_first(transfer_t transfer, string label);
+    bit    failed;
+    string line;
+
+    first_transfers++;
+    failed = hresp !== 1'b0 || (!transfer.write && (hrdata & transfer.mask) !== (transfer.data & transfer.mask));
+    if (transfer.write) begin
+      line = $sformatf("%s: %-11s %h %h %s", label, transfer.name, transfer.address, transfer.data,
+                       hresp === 1'b0 ? "OKAY" : "ERROR");
+    end else begin
+      line = $sformatf("%s: %-11s %h %h %s, expected %s", label, transfer.name, transfer.address, hrdata,
+                       hresp === 1'b0 ? "OKAY" : "ERROR", masked_hex(transfer.data, transfer.mask));
+    end
+    if (failed) begin
+      first_failures++;
+      $display("CROSSING FAIL first-cycle %s at %0.3f ns", line, $realtime);
+    end else begin
+      $display("first-cycle %s", line);
+    end
+  endtask
+
+  // Master, started at an edge with the bus idle. Address and control change
+  // only after an edge with hready high, and write data follow in the data
+  // phase.
+  task automatic run_bus(transfer_t script [$], string label);
+    transfer_t address_phase;
+    transfer_t data_phase;
+    int        waits;
+
+    address_phase = bus_idle();
+    data_phase    = bus_idle();
+    waits         = 0;
+    forever begin
+      if (hready) begin
+        waits = 0;
+        if (data_phase.select && data_phase.active) finish_first(data_phase, label);
+        data_phase = address_phase;
+        if (data_phase.active && data_phase.write) hwdata <= data_phase.data;
+
+        address_phase = script.size() > 0 ? script.pop_front() : bus_idle();
+        hsel   <= address_phase.select;
+        htrans <= address_phase.active ? TRANS_NONSEQ : TRANS_IDLE;
+        hwrite <= address_phase.write;
+        haddr  <= address_phase.address;
+        if (!data_phase.active && !address_phase.active && script.size() == 0) break;
+      end else begin
+        waits++;
+        if (waits > STALL_LIMIT) begin
+          $fatal(1, "CROSSING FAIL first-cycle %s: hready low for %0d hclk cycles at %0.3f ns", label,
+                 waits, $realtime);
+        end
+      end
+      @(posedge hclk);
+    end
+  endtask
+
+  // Four hclk cycles low, released just after an edge as AHB-Lite requires.
+  // Returns at the first edge with hresetn high, after which the master
+  // drives cycle 1.
+  task automatic pulse_fabric_reset();
+    @(posedge hclk);
+    hresetn <= 1'b0;
+    repeat (4) @(posedge hclk);
+    hresetn <= 1'b1;
+    @(posedge hclk);
+    first_resets++;
+  endtask
+
+  // The address phase to this slave is driven in the given cycle after the
+  // release and held through the default slave's wait states, if any. Cycles
+  // before it carry default slave reads for a write or a waited case, and
+  // are idle otherwise.
+  task automatic first_cycle_case(int cycle, bit write, int waits, int entry, logic [31:0] preset,
+                                  logic [31:0] written);
+    logic [11:0] address;
+    string       label;
+    transfer_t   script [$];
+
+    address = 12'h104 + 12'(8 * entry);
+    label   = $sformatf("%s in cycle %0d%s", write ? "write" : "read", cycle,
+                        waits > 0 ? $sformatf(" through %0d default slave wait state", waits) : "");
+
+    // Known value with the core running, then an ID read so that hrdata
+    // no longer holds it
+    default_waits = 0;
+    script = {slave_transfer(1'b1, address, preset, ALL_BITS, "preset"),
+              slave_transfer(1'b0, address, preset & field_mask(address), ALL_BITS, "preset read"),
+              slave_transfer(1'b0, 12'h000, ID_VALUE, ID_MASK, "ID read")};
+    run_bus(script, label);
+    repeat (6) @(posedge hclk);
+
+    default_waits = waits;
+    pulse_fabric_reset();
+    script = {};
+    repeat (cycle - 1) script.push_back(write || waits > 0 ? default_read() : bus_idle());
+    if (write) begin
+      script.push_back(slave_transfer(1'b1, address, written, ALL_BITS, "write"));
+      script.push_back(slave_transfer(1'b0, address, written & field_mask(address), ALL_BITS, "read back"));
+    end else begin
+      script.push_back(slave_transfer(1'b0, address, preset & field_mask(address), ALL_BITS, "read"));
+    end
+    run_bus(script, label);
+    repeat (6) @(posedge hclk);
+  endtask
+
+  task automatic first_cycle_phase();
+    core_period   = 888;
+    fabric_period = 2500;
+    jitter        = 0;
+    repeat (4) @(negedge hclk);
+    bus_mux = 1'b1;
+    @(posedge hclk);
+
+    //               cycle  write  waits  entry  preset         written
+    first_cycle_case(1,     1'b1,  0,     5,     32'h0000_0055, 32'h0000_1102);
+    first_cycle_case(2,     1'b1,  0,     6,     32'h0000_0066, 32'h0000_2203);
+    first_cycle_case(3,     1'b1,  0,     7,     32'h0000_0077, 32'h0000_3304);
+    first_cycle_case(2,     1'b1,  1,     8,     32'h0000_0088, 32'h0000_4405);
+    first_cycle_case(1,     1'b0,  0,     9,     32'h0000_9901, 32'h0000_0000);
+    first_cycle_case(2,     1'b0,  0,     10,    32'h0000_AA02, 32'h0000_0000);
+    first_cycle_case(3,     1'b0,  0,     11,    32'h0000_BB03, 32'h0000_0000);
+    first_cycle_case(2,     1'b0,  1,     12,    32'h0000_CC04, 32'h0000_0000);
+
+    repeat (4) @(negedge hclk);
+    bus_mux = 1'b0;
+    if (first_failures > 0) begin
+      $display("CROSSING FAIL first-cycle %0d of %0d transfers after %0d fabric resets", first_failures,
+               first_transfers, first_resets);
+    end
+    $display("clk %4d ps hclk %4d ps first cycles after fabric resets, bus multiplexer: %4d transfers, %0d failed",
+             core_period, fabric_period, first_transfers, first_failures);
+  endtask
 
   // ==========================================================================
   // Verdict
@@ -494,6 +706,7 @@ module ncm_crossing_tb;
     if (empty_bins(core_bins) > 0 || empty_bins(fabric_bins) > 0) reasons = {reasons, " lead bins empty,"};
     if (read_errors > 0 || response_errors > 0) reasons = {reasons, " bad responses,"};
     if (count_errors > 0) reasons = {reasons, " sample counts off,"};
+    if (first_transfers == 0 || first_failures > 0) reasons = {reasons, " first-cycle transfers failed,"};
 
     counts = {$sformatf("core %0d samples %0d tight %0d violations (%s), ", core_samples, core_tight,
                         core_violations, nearest(core_tight, core_lead_min)),
