@@ -31,6 +31,16 @@ synth: | build
 synth-units: synth
 	$(call restage,synth-units,$(SYNTH_INPUTS),$(SYNTH_DIR)/units/reports/cells_by_unit.rpt,$(units_run))
 
+# The mended RTL of revision 1, for sign-off's equivalence check
+REV1_SYNTH = build/rev1/synth
+
+rev1_synth_run = $(SYNTH) tools/synth.tcl $(REV1_SYNTH) $(REV1_SYNTH)/files.f > $(REV1_SYNTH)/synth.log 2>&1 || { tail -20 $(REV1_SYNTH)/synth.log; exit 1; }; grep FLOW-040 $(REV1_SYNTH)/synth.log
+
+rev1-synth: rev1-sources
+	@mkdir -p $(REV1_SYNTH)
+	@python3 -c 'import json; print("\n".join(json.load(open("build/rev1/design.json"))["files"]))' > $(REV1_SYNTH)/files.f
+	$(call restage,rev1-synth,$(REV1_SYNTH)/files.f $$(cat $(REV1_SYNTH)/files.f) constraints/func.sdc flow/settings_1125.tcl tools/synth.tcl,$(REV1_SYNTH)/ncm.v,$(rev1_synth_run))
+
 # The patched RTL of revision 2, for sign-off's equivalence check
 REV2_SYNTH = build/rev2/synth
 
@@ -90,6 +100,29 @@ g1200-equiv-fault: g1200-synth
 	        echo "g1200-equiv-fault: no difference was proved (exit $$status), see $(G1200_EQUIV_FAULT).log" >&2; exit 1; \
 	    fi; \
 	    echo "g1200-equiv-fault: difference proved as expected"
+
+# -----------------------------------------------------------------------------
+# Equivalence of the placed netlists with the RTL
+# -----------------------------------------------------------------------------
+
+# The placed netlist holds the scan flip-flops and chains, the port buffers
+# and the repair and Vt changes. The proof holds scan_en at 0 and leaves the
+# scan outputs out (the scan mode of equiv.sh), with the stages of the
+# grade's synthesis as hints.
+# $(call place_equiv_run,NETLIST,SYNTH_DIR,WORK)
+place_equiv_run = EQUIV_THREADS=$$THREADS $(EQUIV) $(1) $(2)/stages $(2)/liberty.txt $(2)/files.f $(3) scan > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; exit 1; }; tail -1 $(3).log
+
+place_equiv_inputs = $(1) $(2)/files.f $(2)/liberty.txt $$(cat $(2)/files.f) tools/equiv.sh
+
+place-equiv: place
+	$(call restage,place-equiv,$(call place_equiv_inputs,$(PNR_DIR)/2_place.v,$(SYNTH_DIR)),build/place_equiv/report.json,$(call place_equiv_run,$(PNR_DIR)/2_place.v,$(SYNTH_DIR),build/place_equiv))
+
+g1200-place-equiv: g1200-place
+	$(call restage,g1200-place-equiv,$(call place_equiv_inputs,$(G1200_PNR)/2_place.v,$(G1200_SYNTH)),$(G1200_DIR)/place_equiv/report.json,$(call place_equiv_run,$(G1200_PNR)/2_place.v,$(G1200_SYNTH),$(G1200_DIR)/place_equiv))
+
+g1200-rect-place-equiv: g1200-rect-place
+	$(call restage,g1200-rect-place-equiv,$(call place_equiv_inputs,$(RECT_PNR)/2_place.v,$(G1200_SYNTH)),$(RECT_DIR)/place_equiv/report.json,$(call place_equiv_run,$(RECT_PNR)/2_place.v,$(G1200_SYNTH),$(RECT_DIR)/place_equiv))
 
 # -----------------------------------------------------------------------------
 # Simulation of the testbench, one run per plusargs entry
@@ -171,7 +204,7 @@ restart: cell-models | build
 	done < $(RESTART_DIR)/runs; \
 	if [ $$failed -ne 0 ]; then echo "restart: failed, see $(RESTART_DIR)" >&2; fi; exit $$failed
 
-.PHONY: synth synth-units rev2-synth equiv g1200-equiv g1200-equiv-fault sim reset-x restart scan-shift scan-shift-netlist
+.PHONY: synth synth-units rev1-synth rev2-synth equiv g1200-equiv g1200-equiv-fault place-equiv g1200-place-equiv g1200-rect-place-equiv sim reset-x restart scan-shift scan-shift-netlist
 
 # -----------------------------------------------------------------------------
 # Bridge crossing bench
