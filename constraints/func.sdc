@@ -109,17 +109,19 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
 # The fabric reset is asserted at any time and released after a rising hclk
-# edge, as AHB-Lite releases it. It gets one fabric period to the registers
-# that sample it and to the clears of the bridge synchronizers, and no hold
-# check: a register that sees the release one edge early loads the same
+# edge, as AHB-Lite releases it. It gets one fabric period to its own
+# synchronizer and to the transfer control registers that sample it, and no
+# hold check: a synchronizer stage may take the release either way, and a
+# transfer control register that sees it one edge early loads the same
 # value, since at the edge before the release the masters are still in reset
 # and drive IDLE, and a register in reset with no transfer selecting the
-# slave loads its reset value. A synchronizer's first stage may take either.
+# slave loads its reset value.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
 set_false_path -hold -from [get_ports hresetn]
 
 # The fabric reset forces hreadyout high and hresp low with no clock edge,
-# while the bus master is in reset too. The path gets one fabric period on
+# through the clear of its synchronizer and directly, while the bus master
+# is in reset too. The path gets one fabric period on
 # top of the two pin budgets it carries.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hreadyout hresp}] \
     [expr {2 * $fabric_period}]

@@ -202,9 +202,10 @@ ignored.
 6 Reset sequencing
 ==================
 
-Both resets are asserted asynchronously. ``rst_n`` is released through a
-two-stage synchronizer, and ``hresetn`` after a rising ``hclk`` edge, as
-AHB-Lite releases it, so each clock must run while its reset is released. Every
+Both resets are asserted asynchronously and released through two-stage
+synchronizers, so each clock must run while its reset is released.
+``hresetn`` is released after a rising ``hclk`` edge, as AHB-Lite releases
+it, because the slave's transfer control also samples it directly. Every
 reset, also of one domain alone, is held for at least four periods of each
 clock. A clock may stand while its own reset is asserted. While ``hresetn``
 is asserted, ``rst_n`` is released only after ``hclk`` has run for four
@@ -260,9 +261,8 @@ chain the flip-flops of one clock net (a clock gate's output or a tree
 leaf) follow each other, so that only 590 shift hops in all cross from one
 clock net to another and need hold padding against the skew between them.
 
-``test_mode`` is held high during the whole test. It bypasses the core's
-reset synchronizer, so that ``rst_n`` acts directly, as ``hresetn`` does in
-every mode. ``scan_en``
+``test_mode`` is held high during the whole test. It bypasses both reset
+synchronizers, so that ``rst_n`` and ``hresetn`` act directly. ``scan_en``
 high selects shift, in which both clocks run at 100 MHz (10 ns), and every
 clock gate is enabled through its test enable. ``scan_en`` low selects
 capture. The mode ``shift`` of the constraints times shift and capture at
@@ -270,12 +270,10 @@ the 10 ns period, with ``scan_en`` free. The clocks ``clk`` and ``hclk``
 each pulse from its own pin. Paths between them are bounded to one shift
 period and their hold is not checked. At-speed capture is not constrained.
 
-The eight synchronizer flip-flops (``u_core_reset``, ``u_ahb.u_ack_sync``,
-``u_ahb.u_core_sync`` and ``u_regs.u_req_sync``, two stages each) are left
-off the chains, because they have asynchronous resets and no ASAP7 scan
-flip-flop has one. Grade 1125 keeps the two flip-flops of the fabric reset
-synchronizer of release 1.2 (``u_fabric_reset``), unread since the mend in
-metal (Section 10) and off the chains too. The SRAM arrays are black boxes to scan
+The ten synchronizer flip-flops (``u_core_reset``, ``u_fabric_reset``,
+``u_ahb.u_ack_sync``, ``u_ahb.u_core_sync`` and ``u_regs.u_req_sync``, two
+stages each) are left off the chains, because they have asynchronous resets
+and no ASAP7 scan flip-flop has one. The SRAM arrays are black boxes to scan
 and carry no built-in self-test. The 96 spare flip-flops have their inputs
 tied and are on no chain (Section 9).
 
@@ -425,9 +423,9 @@ revision 1's and only the masks above them differ. Firmware tells the
 revisions apart by the low byte of ``ID``.
 
 Both revisions carry the mend of the AHB-Lite slave (specification,
-Sections 7.2 and 10.14) in metal on the same base layers: two inputs of the
-gate that gives the slave its fabric reset move from the fabric reset
-synchronizer to ``hresetn``. Revision 1 is release 1.2's layout with that
+Sections 7.2 and 10.14) in metal on the same base layers: seven gate inputs
+of the slave's transfer control and of ``hresp`` move from the synchronized
+fabric reset to ``hresetn``. Revision 1 is release 1.2's layout with that
 change, and revision 2 makes it after its own.
 
 .. table:: Registers that differ between the revisions

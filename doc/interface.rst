@@ -227,11 +227,12 @@ The effect of each reset is listed below.
                    A report whose beat 0 was taken loses its beat 1, so the
                    next beat is beat 0 of a later report.
    hresetn low     ``hreadyout`` is high and ``hresp`` OKAY while ``hresetn`` is
-                   low. From the first ``hclk`` edge after ``hresetn`` rises, the
-                   slave takes every address phase that selects it, whatever drives
-                   ``hready``, so a transfer started in the first cycle after the
-                   reset is taken. Its data phase waits at least two cycles, until
-                   the bridge synchronizers show the core's state again. A request
+                   low. In the two ``hclk`` cycles after ``hresetn`` rises
+                   ``hreadyout`` is low. From the first ``hclk`` edge after the
+                   release the slave takes every address phase that selects it,
+                   whatever drives ``hready``, so a transfer started in the first
+                   cycle after the reset is taken. Its data phase waits until the
+                   bridge synchronizers have left their reset. A request
                    already passed to the core completes there with its own address
                    and data. The core keeps running. After release, no new request
                    starts until the core's acknowledge of the old one has fallen,

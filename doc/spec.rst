@@ -532,13 +532,13 @@ uncertainty 8 ps on every clock in every mode.
 ----------
 
 Each domain has its own active-low reset (``rst_n`` for the core,
-``hresetn`` for the fabric), asserted asynchronously. The core releases
-``rst_n`` through a two-stage synchronizer. ``hresetn`` is released after a
-rising ``hclk`` edge, as AHB-Lite releases it, and the fabric domain takes it
-directly: its control registers sample it, and it clears the bridge
-synchronizers at once. Control registers (valid bits, counters, pointers, the
-cell table, accumulators) take their reset synchronously, because the ASAP7
-scan flip-flops have no asynchronous reset. Datapath registers have no reset.
+``hresetn`` for the fabric), asserted asynchronously and released through a
+two-stage synchronizer. Control registers (valid bits, counters, pointers,
+the cell table, accumulators) take the synchronized reset synchronously,
+because the ASAP7 scan flip-flops have no asynchronous reset. Datapath
+registers have no reset. The AHB-Lite slave's transfer control is the one
+exception: ``hresetn`` is released after a rising ``hclk`` edge, as AHB-Lite
+releases it, and the transfer control samples it directly.
 
 A reset of the core domain alone empties the symbol store, clears the cell
 table, the control registers and the report FIFO, and sets every restart flag.
@@ -549,12 +549,14 @@ discarded up to its next ``tlast`` (Section 5).
 
 A reset of the fabric domain alone ends the AHB slave's current access and
 leaves the core running. ``hreadyout`` is high and ``hresp`` OKAY while
-``hresetn`` is low, as AHB-Lite requires. From the first ``hclk`` edge after
-``hresetn`` rises, the slave takes every address phase that selects it,
-whatever drives ``hready``, so a transfer that starts in the first cycle
-after the reset is taken. Its data phase waits with ``hreadyout`` low until
-the bridge synchronizers show the core's state again, two ``hclk`` edges
-after the release. An access already passed to the core completes
+``hresetn`` is low, as AHB-Lite requires, and ``hreadyout`` is low in the
+two ``hclk`` cycles in which the synchronized fabric reset is still asserted
+after ``hresetn`` rises. From the first ``hclk`` edge after the release, the
+slave takes every address phase that selects it, whatever drives ``hready``,
+so a transfer that starts in the first cycle after the reset is taken. Its
+data phase waits with ``hreadyout`` low until the bridge synchronizers,
+which leave reset with the synchronized fabric reset, show the core's
+acknowledge and reset state. An access already passed to the core completes
 there with the address and data it was given, because the bridge's address
 and data registers are not reset and load only when no request is in flight.
 After the fabric reset, the bridge starts no request until the core's
@@ -1248,13 +1250,12 @@ Every level carries the RTL patch ``eco/ahb/rtl.patch``, with which the
 fabric side of the bridge takes ``hresetn`` directly (Section 7.2). Grade
 1200 is built from RTL that includes it, in both footprints. Grade 1125
 keeps the base layers of release 1.2 and makes the change in metal with
-the change list ``eco/ahb.changes``, which takes no spare. The slave's
-fabric reset is the output of one AOI222 gate, which gives ``hresetn`` in
-test mode and the reset synchronizer's second stage otherwise. Two of its
-inputs move from the second stage's inverted output to the inverted
-``hresetn``, so that the gate gives ``hresetn`` in every mode, as the
-patched RTL does. The synchronizer's two flip-flops stay in place, unread.
-Revision 1 is the layout of release 1.2 with this change, and revision 2
+the change list ``eco/ahb.changes``, which takes no spare. Seven inputs of
+the gates that form the next state of the transfer control registers
+(``state``, ``ready_q``, ``resp_q``, ``bridge_req``) and ``hresp`` move from
+the synchronized fabric reset or its inverse to ``hresetn`` after its input
+buffer or to its inverse, as in the patched RTL. ``hreadyout`` and the
+bridge synchronizers keep the synchronized reset. Revision 1 is the layout of release 1.2 with this change, and revision 2
 makes it after its own change list. Each has a sign-off configuration whose
 frozen table holds it to the routed layout of release 1.2.
 

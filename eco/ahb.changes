@@ -3,17 +3,35 @@
 # =============================================================================
 
 # Written from the mended RTL against the routed netlist of release 1.2. The
-# fabric reset that the slave's transfer control, the bridge synchronizers,
-# hreadyout and hresp take (net _10942_) is the output of _44937_, an AOI222
-# that gives hresetn in test mode and the fabric reset synchronizer's second
-# stage otherwise:
-#   _10942_ = ~(test_mode & ~hresetn | ~test_mode & ~stage2 | ~hresetn & ~stage2)
-# with A1 test_mode (net3396), A2 and C1 ~hresetn (_10941_), B1 ~test_mode
-# (net3854), and B2 and C2 ~stage2 (net627). Moving B2 and C2 to ~hresetn
-# makes _10942_ equal to hresetn in every mode, as in the mended RTL, and
-# leaves the synchronizer unread. No spare cell is taken.
+# slave's transfer control and hresp take hresetn in place of the
+# synchronized fabric reset, which stays on hreadyout and the bridge
+# synchronizers. Nets of the released layout:
+#   net3072   hresetn after its input buffer
+#   _10941_   ~hresetn (_44936_)
+#   net978, net979   the synchronized fabric reset, buffered
+#   _10943_   its inverse (_44938_)
+# No spare cell is taken.
 
-cut _44937_ B2
-cut _44937_ C2
-connect _44937_ B2 _10941_
-connect _44937_ C2 _10941_
+# hresp = resp_q & hresetn: NOR2 of ~resp_q and the reset's inverse
+cut _44939_ A
+connect _44939_ A _10941_
+
+# Next state of bridge_req
+cut _76286_ C
+connect _76286_ C _10941_
+
+# Next state of resp_q
+cut _76296_ B
+connect _76296_ B _10941_
+cut _76294_ C
+connect _76294_ C net3072
+
+# Next state of state[1:0]
+cut _75801_ C
+connect _75801_ C net3072
+cut _75802_ B
+connect _75802_ B net3072
+
+# Next state of ready_q
+cut _76299_ A1
+connect _76299_ A1 net3072

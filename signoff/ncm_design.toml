@@ -51,17 +51,19 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion through the reset synchronizer's clear, synchronous release after two stages; registers sample it synchronously and the reset stays low for two edges after any assertion"
 
-# The fabric reset is released after a rising hclk edge, as AHB-Lite releases
-# it, and the fabric registers sample it directly (specification, Section
-# 7.2). At the edge before the release the masters are still in reset and
-# drive IDLE, so a register that sees the release an edge early or late loads
-# its reset value either way. It clears the bridge synchronizers at once, and
-# forces hreadyout and hresp while it is low.
+# The fabric reset reaches the bridge synchronizers and the gating of
+# hreadyout through its own synchronizer, as the core reset does. It is
+# released after a rising hclk edge, as AHB-Lite releases it, and the slave's
+# transfer control samples it directly (specification, Section 7.2). At the
+# edge before the release the masters are still in reset and drive IDLE, so a
+# transfer control register that sees the release an edge early or late
+# loads its reset value either way. It forces hreadyout and hresp while it is
+# low.
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "asynchronous assertion, release after a rising hclk edge as AHB-Lite gives it; the fabric registers sample it and load their reset value at the release edge either way, since no transfer selects the slave there"
+reason = "asynchronous assertion through its synchronizer's clear and synchronous release after two stages, as for rst_n; the transfer control samples it directly, and releases after a rising hclk edge as AHB-Lite gives it, so its registers load their reset value at the release edge either way, since no transfer selects the slave there"
 
 [[crossing]]
 scheme = "other"
