@@ -477,21 +477,26 @@ module ncm_crossing_tb;
   // progress and can be high while this slave's hreadyout is low. After a
   // reset the data phase belongs to the default slave, so an address phase
   // driven in the first cycle after the release ends at the next edge and
-  // must be taken there.
+  // must be taken there. A first transfer that is not a word access at a
+  // word address must end with the two-cycle ERROR response and leave the
+  // register as it was.
 
   typedef struct {
     bit          active;
     bit          select;
     bit          write;
     logic [11:0] address;
+    logic [2:0]  size;
     logic [31:0] data;
     logic [31:0] mask;
+    bit          refused;
     string       name;
   } transfer_t;
 
-  localparam logic [31:0] ALL_BITS = 32'hFFFF_FFFF;
-  localparam logic [31:0] ID_MASK  = 32'hFFFF_FF00;
-  localparam logic [31:0] ID_VALUE = 32'h4E43_4D00;
+  localparam logic [31:0] ALL_BITS  = 32'hFFFF_FFFF;
+  localparam logic [31:0] ID_MASK   = 32'hFFFF_FF00;
+  localparam logic [31:0] ID_VALUE  = 32'h4E43_4D00;
+  localparam logic [2:0]  SIZE_WORD = 3'b010;
 
   int first_resets    = 0;
   int first_transfers = 0;
@@ -515,19 +520,27 @@ module ncm_crossing_tb;
   end
 
   function automatic transfer_t bus_idle();
-    return '{active: 1'b0, select: 1'b0, write: 1'b0, address: '0, data: '0, mask: '0, name: "idle"};
+    return '{active: 1'b0, select: 1'b0, write: 1'b0, address: '0, size: SIZE_WORD, data: '0, mask: '0,
+             refused: 1'b0, name: "idle"};
   endfunction
 
   function automatic transfer_t default_read();
-    return '{active: 1'b1, select: 1'b0, write: 1'b0, address: '0, data: '0, mask: '0,
-             name: "default slave read"};
+    return '{active: 1'b1, select: 1'b0, write: 1'b0, address: '0, size: SIZE_WORD, data: '0, mask: '0,
+             refused: 1'b0, name: "default slave read"};
   endfunction
 
   // Read data are checked under mask, write data go out as given
   function automatic transfer_t slave_transfer(bit write, logic [11:0] address, logic [31:0] data,
                                                logic [31:0] mask, string name);
-    return '{active: 1'b1, select: 1'b1, write: write, address: address, data: data, mask: mask,
-             name: name};
+    return '{active: 1'b1, select: 1'b1, write: write, address: address, size: SIZE_WORD, data: data,
+             mask: mask, refused: 1'b0, name: name};
+  endfunction
+
+  // Read data of a refused transfer are not checked
+  function automatic transfer_t refused_transfer(bit write, logic [11:0] address, logic [2:0] size,
+                                                 logic [31:0] data, string name);
+    return '{active: 1'b1, select: 1'b1, write: write, address: address, size: size, data: data,
+             mask: '0, refused: 1'b1, name: name};
   endfunction
 
   // Hexadecimal with x for the digits outside the mask
@@ -540,18 +553,52 @@ module ncm_crossing_tb;
     return text;
   endfunction
 
-  task automatic finish_first(transfer_t transfer, string label);
+  // One character a data-phase cycle, oldest first
+  function automatic string levels(logic values [$]);
+    string text;
+    text = "";
+    foreach (values[cycle]) text = {text, $sformatf("%b", values[cycle])};
+    return text;
+  endfunction
+
+  // The levels of hresp and hreadyout in every cycle of the data phase, the
+  // last one at the edge that ends it. OKAY keeps hresp low throughout, and
+  // ERROR raises it for the last two cycles only, the first of them with
+  // hreadyout low.
+  task automatic finish_first(transfer_t transfer, string label, logic resp_cycles [$], logic ready_cycles [$]);
     bit    failed;
+    bit    early_error;
+    int    last;
+    string response;
     string line;
 
     first_transfers++;
-    failed = hresp !== 1'b0 || (!transfer.write && (hrdata & transfer.mask) !== (transfer.data & transfer.mask));
-    if (transfer.write) begin
-      line = $sformatf("%s: %-11s %h %h %s", label, transfer.name, transfer.address, transfer.data,
-                       hresp === 1'b0 ? "OKAY" : "ERROR");
+    last     = resp_cycles.size() - 1;
+    response = hresp === 1'b0 ? "OKAY" : "ERROR";
+
+    early_error = 1'b0;
+    for (int cycle = 0; cycle < last - int'(transfer.refused); cycle++) begin
+      if (resp_cycles[cycle] !== 1'b0) early_error = 1'b1;
+    end
+
+    if (transfer.refused) begin
+      failed = last < 1 || early_error || resp_cycles[last - 1] !== 1'b1 || ready_cycles[last - 1] !== 1'b0 ||
+               resp_cycles[last] !== 1'b1 || ready_cycles[last] !== 1'b1;
+      line = $sformatf("%s: %-11s %h %h hsize %0d %s, hresp %s hreadyout %s, expected ERROR", label,
+                       transfer.name, transfer.address, transfer.write ? transfer.data : hrdata, transfer.size,
+                       response, levels(resp_cycles), levels(ready_cycles));
     end else begin
-      line = $sformatf("%s: %-11s %h %h %s, expected %s", label, transfer.name, transfer.address, hrdata,
-                       hresp === 1'b0 ? "OKAY" : "ERROR", masked_hex(transfer.data, transfer.mask));
+      failed = hresp !== 1'b0 || early_error ||
+               (!transfer.write && (hrdata & transfer.mask) !== (transfer.data & transfer.mask));
+      if (transfer.write) begin
+        line = $sformatf("%s: %-11s %h %h %s", label, transfer.name, transfer.address, transfer.data, response);
+      end else begin
+        line = $sformatf("%s: %-11s %h %h %s, expected %s", label, transfer.name, transfer.address, hrdata,
+                         response, masked_hex(transfer.data, transfer.mask));
+      end
+      if (early_error) begin
+        line = {line, $sformatf(", hresp %s hreadyout %s", levels(resp_cycles), levels(ready_cycles))};
+      end
     end
     if (failed) begin
       first_failures++;
@@ -568,21 +615,31 @@ module ncm_crossing_tb;
     transfer_t address_phase;
     transfer_t data_phase;
     int        waits;
+    logic      resp_cycles [$];
+    logic      ready_cycles [$];
 
     address_phase = bus_idle();
     data_phase    = bus_idle();
     waits         = 0;
     forever begin
+      if (data_phase.select && data_phase.active) begin
+        resp_cycles.push_back(hresp);
+        ready_cycles.push_back(hreadyout);
+      end
+
       if (hready) begin
         waits = 0;
-        if (data_phase.select && data_phase.active) finish_first(data_phase, label);
-        data_phase = address_phase;
+        if (data_phase.select && data_phase.active) finish_first(data_phase, label, resp_cycles, ready_cycles);
+        resp_cycles  = {};
+        ready_cycles = {};
+        data_phase   = address_phase;
         if (data_phase.active && data_phase.write) hwdata <= data_phase.data;
 
         address_phase = script.size() > 0 ? script.pop_front() : bus_idle();
         hsel   <= address_phase.select;
         htrans <= address_phase.active ? TRANS_NONSEQ : TRANS_IDLE;
         hwrite <= address_phase.write;
+        hsize  <= address_phase.size;
         haddr  <= address_phase.address;
         if (!data_phase.active && !address_phase.active && script.size() == 0) break;
       end else begin
@@ -598,14 +655,33 @@ module ncm_crossing_tb;
 
   // Four hclk cycles low, released just after an edge as AHB-Lite requires.
   // Returns at the first edge with hresetn high, after which the master
-  // drives cycle 1.
-  task automatic pulse_fabric_reset();
+  // drives cycle 1. With at_release it returns at the releasing edge
+  // instead, so the master drives cycle 0 together with the release and
+  // its address phase ends at the first edge after it.
+  task automatic pulse_fabric_reset(bit at_release = 1'b0);
     @(posedge hclk);
     hresetn <= 1'b0;
     repeat (4) @(posedge hclk);
     hresetn <= 1'b1;
-    @(posedge hclk);
+    if (!at_release) @(posedge hclk);
     first_resets++;
+  endtask
+
+  function automatic string wait_text(int waits);
+    return waits > 0 ? $sformatf(" through %0d default slave wait state", waits) : "";
+  endfunction
+
+  // Known value with the core running, then an ID read so that hrdata
+  // no longer holds it
+  task automatic preset_register(logic [11:0] address, logic [31:0] preset, string label);
+    transfer_t script [$];
+
+    default_waits = 0;
+    script = {slave_transfer(1'b1, address, preset, ALL_BITS, "preset"),
+              slave_transfer(1'b0, address, preset & field_mask(address), ALL_BITS, "preset read"),
+              slave_transfer(1'b0, 12'h000, ID_VALUE, ID_MASK, "ID read")};
+    run_bus(script, label);
+    repeat (6) @(posedge hclk);
   endtask
 
   // The address phase to this slave is driven in the given cycle after the
@@ -619,17 +695,8 @@ module ncm_crossing_tb;
     transfer_t   script [$];
 
     address = 12'h104 + 12'(8 * entry);
-    label   = $sformatf("%s in cycle %0d%s", write ? "write" : "read", cycle,
-                        waits > 0 ? $sformatf(" through %0d default slave wait state", waits) : "");
-
-    // Known value with the core running, then an ID read so that hrdata
-    // no longer holds it
-    default_waits = 0;
-    script = {slave_transfer(1'b1, address, preset, ALL_BITS, "preset"),
-              slave_transfer(1'b0, address, preset & field_mask(address), ALL_BITS, "preset read"),
-              slave_transfer(1'b0, 12'h000, ID_VALUE, ID_MASK, "ID read")};
-    run_bus(script, label);
-    repeat (6) @(posedge hclk);
+    label   = $sformatf("%s in cycle %0d%s", write ? "write" : "read", cycle, wait_text(waits));
+    preset_register(address, preset, label);
 
     default_waits = waits;
     pulse_fabric_reset();
@@ -644,6 +711,38 @@ module ncm_crossing_tb;
     run_bus(script, label);
     repeat (6) @(posedge hclk);
   endtask
+
+  // The first transfer to this slave is refused, at the register's address
+  // plus offset with the given hsize, and a legal read of the register
+  // follows it back to back.
+  task automatic first_error_case(int cycle, bit write, logic [2:0] size, logic [1:0] offset, int waits,
+                                  logic [11:0] address, logic [31:0] preset, logic [31:0] attempted);
+    string     label;
+    transfer_t script [$];
+
+    label = $sformatf("%s %s at offset %0d in cycle %0d%s", size_name(size), write ? "write" : "read",
+                      offset, cycle, wait_text(waits));
+    preset_register(address, preset, label);
+
+    default_waits = waits;
+    pulse_fabric_reset(cycle == 0);
+    script = {};
+    for (int lead = 1; lead < cycle; lead++) script.push_back(write || waits > 0 ? default_read() : bus_idle());
+    script.push_back(refused_transfer(write, address + 12'(offset), size, attempted,
+                                      write ? "error write" : "error read"));
+    script.push_back(slave_transfer(1'b0, address, preset & field_mask(address), ALL_BITS, "read back"));
+    run_bus(script, label);
+    repeat (6) @(posedge hclk);
+  endtask
+
+  function automatic string size_name(logic [2:0] size);
+    case (size)
+      3'b000:  return "byte";
+      3'b001:  return "halfword";
+      3'b010:  return "word";
+      default: return $sformatf("hsize %0d", size);
+    endcase
+  endfunction
 
   task automatic first_cycle_phase();
     core_period   = 888;
@@ -662,6 +761,23 @@ module ncm_crossing_tb;
     first_cycle_case(2,     1'b0,  0,     10,    32'h0000_AA02, 32'h0000_0000);
     first_cycle_case(3,     1'b0,  0,     11,    32'h0000_BB03, 32'h0000_0000);
     first_cycle_case(2,     1'b0,  1,     12,    32'h0000_CC04, 32'h0000_0000);
+
+    // Sizes other than a word and addresses off a word boundary, cycle 0
+    // driven together with the release
+    //               cycle  write  size    offset  waits  register  preset         attempted
+    first_error_case(0,     1'b1,  3'b000, 2'd0,   0,     12'h12C,  32'h0000_A101, 32'h0000_00EE);
+    first_error_case(0,     1'b1,  3'b010, 2'd2,   0,     12'h134,  32'h0000_A202, 32'h0000_1234);
+    first_error_case(0,     1'b0,  3'b001, 2'd0,   0,     12'h13C,  32'h0000_A303, 32'h0000_0000);
+    first_error_case(0,     1'b0,  3'b010, 2'd1,   0,     12'h118,  32'h0104_0041, 32'h0000_0000);
+    first_error_case(1,     1'b1,  3'b000, 2'd0,   0,     12'h16C,  32'h0000_D001, 32'h0000_00EE);
+    first_error_case(1,     1'b1,  3'b010, 2'd2,   0,     12'h174,  32'h0000_E002, 32'h0000_1234);
+    first_error_case(1,     1'b0,  3'b001, 2'd0,   0,     12'h17C,  32'h0000_F003, 32'h0000_0000);
+    first_error_case(1,     1'b0,  3'b010, 2'd1,   0,     12'h100,  32'h0101_0011, 32'h0000_0000);
+    first_error_case(2,     1'b1,  3'b001, 2'd2,   0,     12'h108,  32'h0102_0021, 32'h00AB_0000);
+    first_error_case(2,     1'b1,  3'b010, 2'd1,   0,     12'h110,  32'h0103_0031, 32'h01F0_0070);
+    first_error_case(2,     1'b0,  3'b000, 2'd3,   0,     12'h11C,  32'h0000_4004, 32'h0000_0000);
+    first_error_case(2,     1'b0,  3'b010, 2'd2,   0,     12'h124,  32'h0000_5005, 32'h0000_0000);
+    first_error_case(2,     1'b1,  3'b000, 2'd0,   1,     12'h014,  32'h0000_0155, 32'h0000_00AA);
 
     repeat (4) @(negedge hclk);
     bus_mux = 1'b0;
