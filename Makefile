@@ -179,25 +179,26 @@ worst-paths:
 # Metal-only change on the spare cells
 # -----------------------------------------------------------------------------
 
-# A change list eco/NAME.changes made on the routed block with spares alone,
-# in build/eco_NAME: database, DEF, netlist, SPEF, GDS and views. The routed
+# Change lists made on the routed block with spares alone, in build/eco_NAME:
+# database, DEF, netlist, SPEF, GDS and views. ECO_CHANGES names the lists,
+# eco/NAME.changes by default, which are applied in order as one list. The routed
 # DEF and netlist that it starts from are copied beside it for sign-off's
 # frozen check. A change belongs on the released layout, and the placer and
 # router results follow the thread count, which no stamp holds, so a start
 # whose SHA-1 differs from eco/start.sha1 (release 1.2) stops the stage.
 ECO_NAME    ?= trial
 ECO_DIR      = build/eco_$(ECO_NAME)
-ECO_CHANGES  = eco/$(ECO_NAME).changes
+ECO_CHANGES ?= eco/$(ECO_NAME).changes
 METAL_ECO_INPUTS = $(PNR_DIR)/5_finish.odb $(PNR_DIR)/5_finish.spef $(PNR_DIR)/5_finish.def $(PNR_DIR)/5_finish.v $(ECO_CHANGES) eco/start.sha1 \
 	constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/metal_eco.tcl flow/route_violations.tcl
 ECO_VIEWS_INPUTS = $(ECO_DIR)/5_finish.odb constraints/func.sdc constraints/shift.sdc $(LAYOUT_SETTINGS) flow/corners.tcl flow/views.tcl \
 	scripts/scan_chain_list.tcl scripts/check_abstract.tcl scripts/check_view_sdc.tcl scripts/compare_views.tcl $(VIEWS_HOOK)
 
-metal_eco_run = mkdir -p $(ECO_DIR) && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
+metal_eco_run = mkdir -p $(ECO_DIR) && cat $(ECO_CHANGES) > $(ECO_DIR)/changes.txt && cp $(PNR_DIR)/5_finish.def $(ECO_DIR)/start.def && cp $(PNR_DIR)/5_finish.v $(ECO_DIR)/start.v && \
 	( cd $(ECO_DIR) && sha1sum start.def start.v > start.sha1 ) && \
 	{ cmp -s $(ECO_DIR)/start.sha1 eco/start.sha1 || { echo "metal-eco: the start is not the released layout" >&2; \
 	    diff eco/start.sha1 $(ECO_DIR)/start.sha1 >&2; exit 1; }; } && \
-	$(call layout_env,$(ECO_DIR)) START_DB=$(PNR_DIR)/5_finish.odb START_SPEF=$(PNR_DIR)/5_finish.spef CHANGES=$(ECO_CHANGES) \
+	$(call layout_env,$(ECO_DIR)) START_DB=$(PNR_DIR)/5_finish.odb START_SPEF=$(PNR_DIR)/5_finish.spef CHANGES=$(ECO_DIR)/changes.txt \
 	    $(PNR_CMD) flow/metal_eco.tcl > $(ECO_DIR)/metal_eco.log 2>&1 || { tail -20 $(ECO_DIR)/metal_eco.log; exit 1; }; \
 	$(call gds_merge,$(ECO_DIR))
 
@@ -215,15 +216,69 @@ eco-trial: | build
 	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=build/eco_trial/5_finish.def
 
 # -----------------------------------------------------------------------------
+# AHB-Lite slave mend and revision 1
+# -----------------------------------------------------------------------------
+
+# Every level carries the mend of the AHB-Lite slave: eco/ahb/rtl.patch on its
+# sources, and eco/ahb.changes in metal on the released layout. Revision 1 is
+# the released sources with the mend, in build/rev1, and the released layout
+# with the change, in build/eco_rev1.
+AHB_PATCHES = eco/ahb/rtl.patch
+AHB_CHANGES = eco/ahb.changes
+REV1_DIR    = build/rev1
+REV1_ECO    = build/eco_rev1
+
+rev1-sources: | build
+	@$(call patched_sources,$(REV1_DIR),$(AHB_PATCHES))
+
+# The testbench and the crossing bench on the mended RTL
+rev1-sim: rev1-sources
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(REV1_DIR)/design.json SIM_DIR=$(REV1_DIR)/sim
+
+rev1-crossing: rev1-sources
+	@$(MAKE) --no-print-directory crossing CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(REV1_DIR)/design.json"))["files"]))')" \
+	    CROSSING_DIR=$(REV1_DIR)/crossing
+
+# The mended RTL's synthesis for sign-off's equivalence, the change list on
+# the released layout, and the views of the changed block
+rev1: | build
+	$(MAKE) --no-print-directory rev1-synth
+	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=rev1 ECO_CHANGES="$(AHB_CHANGES)"
+
+# The hand-off views of revision 1 are those of the changed block
+rev1-views-update: rev1
+	mkdir -p views
+	cp $(addprefix $(REV1_ECO)/views/,$(VIEW_TEXT)) views/
+
+# Sign-off of revision 1, then the project's own checks on it, as for
+# revision 2
+rev1-signoff: rev1
+	signoff run signoff/ncm.toml $(SIGNOFF_FLAGS) --out build/signoff/full -j $(THREADS)
+	$(MAKE) --no-print-directory rev1-checks
+
+rev1-checks: | build
+	$(call layout_env,$(REV1_ECO)) DEF=$(REV1_ECO)/5_finish.def $(PNR_CMD) scripts/check_floorplan.tcl > $(REV1_ECO)/check_floorplan.log 2>&1 \
+	    || { tail -20 $(REV1_ECO)/check_floorplan.log; exit 1; }
+	tail -1 $(REV1_ECO)/check_floorplan.log
+	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$$(tr "\n" " " < $(REV1_DIR)/synth/files.f)" RESET_X_DIR=$(REV1_DIR)/reset_x
+	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(REV1_ECO)/views/ncm.v SCAN_REPORT=$(REV1_ECO)/views/ncm_scan_chains.txt SCAN_DIR=$(REV1_DIR)/scan_shift
+	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(REV1_ECO)/5_finish.def
+	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(REV1_ECO)/5_finish.def SPARE_REACH_FLAGS=--all-free
+	$(call layout_env,$(REV1_ECO)) DEF=$(REV1_ECO)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl > $(REV1_ECO)/clock_skew.log 2>&1 \
+	    || { tail -20 $(REV1_ECO)/clock_skew.log; exit 1; }
+	tail -1 $(REV1_ECO)/clock_skew.log
+	$(MAKE) --no-print-directory rev1-crossing
+
+# -----------------------------------------------------------------------------
 # Revision 2 sources
 # -----------------------------------------------------------------------------
 
-# Revision 2 is the released sources with the patches of eco/rev2 applied,
-# in a copy under build/rev2/src. A patch that no longer applies exactly
+# Revision 2 is the released sources with the patches of eco/rev2 and the
+# mend applied, in a copy under build/rev2/src. A patch that no longer applies exactly
 # stops the build. build/rev2/design.json points at the copies.
 REV2_DIR     = build/rev2
 REV2_SRC     = $(REV2_DIR)/src
-REV2_PATCHES = eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch
+REV2_PATCHES = eco/rev2/rtl.patch eco/rev2/model.patch eco/rev2/tb.patch $(AHB_PATCHES)
 
 # $(call patched_sources,DIR,PATCHES) copies the released sources to DIR/src,
 # applies PATCHES in order and writes DIR/design.json with the copies
@@ -253,12 +308,12 @@ rev2-sim: rev2-sources
 
 # Revision 2 in metal on the spares of release 1.2's routed layout: the
 # patched RTL's synthesis for sign-off's equivalence, the change list
-# eco/rev2.changes, and the views of the changed block
+# eco/rev2.changes followed by the mend's, and the views of the changed block
 REV2_ECO = build/eco_rev2
 
 rev2: | build
 	$(MAKE) --no-print-directory rev2-synth
-	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=rev2
+	$(MAKE) --no-print-directory metal-eco-views ECO_NAME=rev2 ECO_CHANGES="eco/rev2.changes $(AHB_CHANGES)"
 
 # Revision 2's own text views: the Liberty models and the chain list. Its
 # abstract and SDC equal those of release 1.2, and sign-off holds them so.
@@ -428,7 +483,7 @@ CI_ONLY       ?= lock,design,bench,coverage,mutants
 early_run = signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early -j $$THREADS
 check_run = $(LAYOUT_ENV) DEF=$(PNR_DIR)/2_place.def $(PNR_CMD) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || { tail -20 $(PNR_DIR)/check_floorplan.log; exit 1; }
 
-early: place
+early: place rev1-sources
 	$(call restage,early,$(SIGNOFF_INPUTS) $(PNR_DIR)/2_place.def,build/signoff/early/report.json,$(early_run))
 
 CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(LAYOUT_SETTINGS) scripts/check_floorplan.tcl
@@ -436,7 +491,7 @@ CHECK_INPUTS = $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(LAYOUT_SETTINGS) 
 check: place
 	$(call restage,check,$(CHECK_INPUTS),$(PNR_DIR)/check_floorplan.log,$(check_run))
 
-signoff-sources: | build
+signoff-sources: rev1-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_ONLY) --out build/signoff/sources -j $(THREADS)
 
 # The whole block from the RTL to GDS and its views, the sign-off command,
@@ -448,10 +503,8 @@ signoff-sources: | build
 signoff: | build
 	$(MAKE) --no-print-directory -j 2 signoff-layouts-1125 signoff-layouts-1200
 	$(MAKE) --no-print-directory -j 4 signoff-run-ncm signoff-run-rev2 signoff-run-g1200 signoff-run-g1200-rect
-	$(MAKE) --no-print-directory check reset-x
-	$(MAKE) --no-print-directory scan-shift-netlist SCAN_NETLIST=$(PNR_DIR)/views/ncm.v SCAN_DIR=build/scan_shift_final
-	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(PNR_DIR)/5_finish.def
-	$(MAKE) --no-print-directory spare-reach SPARE_REACH_INPUT=$(PNR_DIR)/5_finish.def SPARE_REACH_FLAGS=--all-free
+	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory rev1-checks
 	$(MAKE) --no-print-directory reports
 	$(MAKE) --no-print-directory rev2-checks
 	$(MAKE) --no-print-directory g1200-checks
@@ -459,9 +512,10 @@ signoff: | build
 	$(MAKE) --no-print-directory g1200-rect-checks
 	$(RECT_MAKE) reports SIGNOFF_ACTIVITY=build/signoff/g1200_rect/activity/activity.tcl SIGNOFF_POWER=build/signoff/g1200_rect/power/instances.tsv
 
-# The layouts of grade 1125, revision 2 after revision 1
+# The released layout of grade 1125, then revisions 1 and 2 in metal on it
 signoff-layouts-1125: | build
 	$(MAKE) --no-print-directory finish views limits
+	$(MAKE) --no-print-directory rev1
 	$(MAKE) --no-print-directory rev2
 
 # Both footprints of grade 1200 from its one synthesis, one after the other
@@ -652,8 +706,8 @@ mutant-proof-seq: | build
 
 # Steps joined by + run side by side, with the cores shared among them
 CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv+g1200-equiv+g1200-equiv-fault \
-	early+g1200-early+g1200-rect-early check g1200-rect-check vt-mix spare-reach reset-x restart scan-shift rev2-sim \
-	mutant-proof g1200-crossing crossing-fault
+	place-equiv+g1200-place-equiv+g1200-rect-place-equiv early+g1200-early+g1200-rect-early check g1200-rect-check \
+	vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof rev1-crossing g1200-crossing crossing-fault
 CI_CORES ?= 15
 
 # Every step runs even after a failure, and each result lands in

@@ -24,10 +24,11 @@ start = "build/eco_rev2/start.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
 reason = "revision 2 is built in metal on placed spare cells, and renamed spares keep master and place"
 
-# The change list takes 27 spares under new names, so 27 names are added and
-# 27 removed, and no cell moves or changes size. It changes 48 nets, and the
-# router moves none beside them (build/eco_rev2/metal_eco.rpt). Each figure
-# is held to exactly that count, so that a stray change fails.
+# The change lists of revision 2 and of the mend take 27 spares under new
+# names, so 27 names are added and 27 removed, and no cell moves or changes
+# size. They change 53 nets (48 and 5), and the router moves 5 other nets
+# beside them (build/eco_rev2/metal_eco.rpt). Each figure is held to exactly
+# that count, so that a stray change fails.
 [[goal]]
 figure = "cells_added"
 min = 27
@@ -50,8 +51,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 48
-max = 48
+min = 53
+max = 53
 
 # -----------------------------------------------------------------------------
 # Extra benches
