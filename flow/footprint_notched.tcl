@@ -69,9 +69,14 @@ if {$grade == 1125} {
     set sram_clock_levels_up 1
     set sram_clocks_beside_leaf {u_fstate.g_macro[2].u_sram.u_macro}
 
-    # Hold margin on global routes as in grade 1125
+    # Hold margin on global routes. With grade 1125's 20 ps, the netlist of
+    # the AHB-Lite mend lost up to 12.9 ps of hold to extraction on paths
+    # other than the SRAMs' (4_route_hold_loss.rpt), and an input hold path
+    # into u_capture.u_est_skid came to 4.4 ps after recovery against the
+    # eco stage's floor of 10, about 15.6 ps under the margin. A margin of
+    # 30 ps covers the floor and that loss.
     set route_setup_margin_ps 25
-    set route_hold_margin_ps  20
+    set route_hold_margin_ps  30
     set route_wns_floor_ps    -15.0
 
     # Hold repair on global routes put HB1xp67 cells on SRAM write-data nets
