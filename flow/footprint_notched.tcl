@@ -74,9 +74,13 @@ if {$grade == 1125} {
     # other than the SRAMs' (4_route_hold_loss.rpt), and an input hold path
     # into u_capture.u_est_skid came to 4.4 ps after recovery against the
     # eco stage's floor of 10, about 15.6 ps under the margin. A margin of
-    # 30 ps covers the floor and that loss.
+    # 30 ps covers the floor and that loss. Hold repair at that margin
+    # inserted 7,504 buffers and took setup from +35.2 to +15.8 ps on global
+    # routes (4_route.log), and the eco stage then read +9.8 ps against its
+    # floor of 13, on u_datapath.u_dirgen, so it keeps the setup margin.
     set route_setup_margin_ps 25
     set route_hold_margin_ps  30
+    set route_hold_setup_margin_ps 25
     set route_wns_floor_ps    -15.0
 
     # Hold repair on global routes put HB1xp67 cells on SRAM write-data nets

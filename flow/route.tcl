@@ -75,11 +75,17 @@ if {$setup_wns < $route_setup_margin_ps} {
     puts [format "setup repair skipped: WNS %.1f ps is over the margin of %.1f ps" $setup_wns $route_setup_margin_ps]
 }
 
+# Where the footprint sets route_hold_setup_margin_ps, hold repair inserts
+# no buffer that would take a path's setup slack under it
+set hold_repair [list repair_timing -hold -hold_margin $route_hold_margin_ps]
+if {[info exists route_hold_setup_margin_ps]} {
+    lappend hold_repair -setup_margin $route_hold_setup_margin_ps
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin_ps
+{*}$hold_repair
 if {$route_hold_slew_repair} {
     repair_design -slew_margin $route_hold_slew_margin
-    repair_timing -hold -hold_margin $route_hold_margin_ps
+    {*}$hold_repair
 }
 set_dont_use $hold_cells
 detailed_placement
