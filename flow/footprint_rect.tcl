@@ -12,6 +12,11 @@ set die_height          130.410
 set notch_width         0.0
 set notch_height        0.0
 
+# The floorplan stage from which the outline was derived, cells and macros
+# (specification, Section 10.13). The outline is fixed since, and a later
+# netlist must fit it within the utilization target.
+set outline_floorplan_area 17876.3
+
 # -----------------------------------------------------------------------------
 # Pins and macros
 # -----------------------------------------------------------------------------

@@ -65,28 +65,37 @@ expect {[lsort -integer $corners] eq [lsort -integer $expected] && [llength $cor
 expect {[near [expr {$die_width / $die_height}] 2.0]} "die is not 2:1"
 if {$footprint eq "rect"} {
     # The die is the lowest whole number of rows whose core the cells and
-    # macros of the floorplan stage fill to 54% at most, and twice as wide
+    # macros of the floorplan stage that the outline was derived from fill to
+    # 54% at most, and twice as wide. The outline is fixed since, so this
+    # floorplan stage need only fit it within 54%.
     set row_height 0.27
     set site_width 0.054
     set channel [open [file join [file dirname $def] 1_floorplan_area.rpt]]
     regexp {cells (\S+) macros (\S+)} [read $channel] -> floorplan_cells floorplan_macros
     close $channel
     set floorplan_area [expr {$floorplan_cells + $floorplan_macros}]
-    proc rule_utilization {height} {
-        global core_margin floorplan_area
-        return [expr {100.0 * $floorplan_area / ((2 * $height - 2 * $core_margin) * ($height - 2 * $core_margin))}]
+    proc rule_utilization {area height} {
+        global core_margin
+        return [expr {100.0 * $area / ((2 * $height - 2 * $core_margin) * ($height - 2 * $core_margin))}]
     }
     set rows [expr {round($die_height / $row_height)}]
     set sites [expr {round($die_width / $site_width)}]
-    puts [format "floorplan stage %.1f um2, %d rows at %.2f%%, %d rows at %.2f%%" $floorplan_area \
-        $rows [rule_utilization $die_height] [expr {$rows - 1}] [rule_utilization [expr {$die_height - $row_height}]]]
+    set fewer [expr {$die_height - $row_height}]
+    puts [format "outline derived from %.1f um2: %d rows at %.2f%%, %d rows at %.2f%%" $outline_floorplan_area \
+        $rows [rule_utilization $outline_floorplan_area $die_height] [expr {$rows - 1}] \
+        [rule_utilization $outline_floorplan_area $fewer]]
+    puts [format "floorplan stage %.1f um2: %d rows at %.2f%%, %d rows at %.2f%%" $floorplan_area \
+        $rows [rule_utilization $floorplan_area $die_height] [expr {$rows - 1}] [rule_utilization $floorplan_area $fewer]]
     expect {[near [expr {$rows * $row_height}] $die_height] && [near [expr {$sites * $site_width}] $die_width]} \
         "die is not whole rows and sites"
     expect {$sites == 2 * $rows * $row_height / $site_width} "die width is not twice its height in sites"
-    expect {[rule_utilization $die_height] <= $target_utilization} \
-        [format "floorplan utilization %.2f%% is over %.1f%%" [rule_utilization $die_height] $target_utilization]
-    expect {[rule_utilization [expr {$die_height - $row_height}]] > $target_utilization} \
-        "one row fewer would still hold the floorplan stage within $target_utilization%"
+    expect {[rule_utilization $outline_floorplan_area $die_height] <= $target_utilization} \
+        [format "the outline's derivation fills %.2f%%, over %.1f%%" \
+            [rule_utilization $outline_floorplan_area $die_height] $target_utilization]
+    expect {[rule_utilization $outline_floorplan_area $fewer] > $target_utilization} \
+        "one row fewer would still hold the outline's derivation within $target_utilization%"
+    expect {[rule_utilization $floorplan_area $die_height] <= $target_utilization} \
+        [format "floorplan utilization %.2f%% is over %.1f%%" [rule_utilization $floorplan_area $die_height] $target_utilization]
 } else {
     expect {abs($notch_width / $die_width - 0.35) < 0.005} "notch width is not 35% of the die"
     expect {abs($notch_height / $die_height - 0.40) < 0.005} "notch height is not 40% of the die"
