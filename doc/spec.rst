@@ -1157,9 +1157,11 @@ stage (``1_floorplan_area.rpt``) is listed below.
    ==============================================  ==============
 
 With 482 rows and 4,820 sites the floorplan stage would fill 54.11% of the
-core, so 483 is
-the least number of rows that the rule allows. The floorplan check holds
-R's die to whole rows and sites, to 2:1, and to this rule.
+core, so 483 is the least number of rows that the rule allows. The outline
+is fixed since this derivation, and a later netlist must fit it within 54%
+at the floorplan stage. The floorplan check holds R's die to whole rows and
+sites, to 2:1 and to the rule on the derivation's area, which
+``flow/footprint_rect.tcl`` holds, and the current floorplan stage to 54%.
 
 Data flow from the west edge to the east edge, and the pins are placed
 as listed below. The stream pins are 0.084 um long and 0.024 um wide and
