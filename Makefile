@@ -239,6 +239,11 @@ rev1-crossing: rev1-sources
 	@$(MAKE) --no-print-directory crossing CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(REV1_DIR)/design.json"))["files"]))')" \
 	    CROSSING_DIR=$(REV1_DIR)/crossing
 
+# The crossing bench's early-sample fault, planted in a copy of the mended RTL
+rev1-crossing-fault: rev1-sources
+	@$(MAKE) --no-print-directory crossing-fault CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(REV1_DIR)/design.json"))["files"]))')" \
+	    CROSSING_DIR=$(REV1_DIR)/crossing
+
 # The mended RTL's synthesis for sign-off's equivalence, the change list on
 # the released layout, and the views of the changed block
 rev1: | build
@@ -342,6 +347,12 @@ rev2-checks: | build
 	$(call layout_env,$(REV2_ECO)) DEF=$(REV2_ECO)/5_finish.def $(PNR_CMD) scripts/clock_skew.tcl > $(REV2_ECO)/clock_skew.log 2>&1 \
 	    || { tail -20 $(REV2_ECO)/clock_skew.log; exit 1; }
 	tail -1 $(REV2_ECO)/clock_skew.log
+	$(MAKE) --no-print-directory rev2-crossing
+
+# The crossing bench on revision 2's RTL
+rev2-crossing: rev2-sources
+	@$(MAKE) --no-print-directory crossing CROSSING_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(REV2_DIR)/design.json"))["files"]))')" \
+	    CROSSING_DIR=$(REV2_DIR)/crossing
 
 # -----------------------------------------------------------------------------
 # Speed grade 1200
@@ -707,7 +718,7 @@ mutant-proof-seq: | build
 # Steps joined by + run side by side, with the cores shared among them
 CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv+g1200-equiv+g1200-equiv-fault \
 	place-equiv+g1200-place-equiv+g1200-rect-place-equiv early+g1200-early+g1200-rect-early check g1200-rect-check \
-	vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof rev1-crossing g1200-crossing crossing-fault
+	vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof rev1-crossing rev2-crossing g1200-crossing rev1-crossing-fault
 CI_CORES ?= 15
 
 # Every step runs even after a failure, and each result lands in
