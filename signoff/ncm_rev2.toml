@@ -26,9 +26,10 @@ reason = "revision 2 is built in metal on placed spare cells, and renamed spares
 
 # The change lists of revision 2 and of the mend take 27 spares under new
 # names, so 27 names are added and 27 removed, and no cell moves or changes
-# size. They change 53 nets (48 and 5), and the router moves 5 other nets
-# beside them (build/eco_rev2/metal_eco.rpt). Each figure is held to exactly
-# that count, so that a stray change fails.
+# size. They change 53 nets (48 and 5), and the router moved 5 other nets
+# beside them (build/eco_rev2/metal_eco.rpt), which sign-off counts too: 58
+# nets rerouted. Each figure is held to exactly that count, so that a stray
+# change fails.
 [[goal]]
 figure = "cells_added"
 min = 27
@@ -51,8 +52,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 53
-max = 53
+min = 58
+max = 58
 
 # -----------------------------------------------------------------------------
 # Extra benches
