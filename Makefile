@@ -703,13 +703,34 @@ mutant-proof: | build
 	tests/mutants/run_divider.sh > build/mutant_proof.log 2>&1 || { tail -20 build/mutant_proof.log; exit 1; }
 	grep -E 'DONE|successful proof' build/mutant_proof.log
 
+# Mutant 28 of revision 1's draw (restart_taken kept when the register
+# port's last entry is the preloaded cell) survives the testbench, and the
+# restart bench catches it, which sign-off does not count at a release. The
+# target plants it in a copy of revision 1's RTL and passes only when the
+# restart bench fails the runs that end on a write to a cell's entry.
+RESTART_MUTANT_PATCH ?= tests/mutants/restart_taken.patch
+RESTART_MUTANT_DIR    = $(REV1_DIR)/restart_mutant
+
+restart-mutant: rev1-sources
+	@rm -rf $(RESTART_MUTANT_DIR) && mkdir -p $(RESTART_MUTANT_DIR) && cp -r $(REV1_DIR)/src/rtl $(RESTART_MUTANT_DIR)/rtl
+	@patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --quiet -d $(RESTART_MUTANT_DIR) < $(RESTART_MUTANT_PATCH) \
+	    || { echo "restart-mutant: $(RESTART_MUTANT_PATCH) does not apply" >&2; exit 1; }
+	@files="$$(python3 -c 'import json; print(" ".join("$(RESTART_MUTANT_DIR)/rtl/" + f.split("/")[-1] for f in json.load(open("$(REV1_DIR)/design.json"))["files"]))')"; \
+	    $(MAKE) --no-print-directory restart RESTART_RTL="$$files" RESTART_DIR=$(RESTART_MUTANT_DIR)/restart > $(RESTART_MUTANT_DIR)/restart.log 2>&1; \
+	    grep '^restart +last' $(RESTART_MUTANT_DIR)/restart.log; \
+	    if ! grep -q '^restart +last=step: BENCH FAIL' $(RESTART_MUTANT_DIR)/restart.log \
+	        || ! grep -q '^restart +last=cfg: BENCH FAIL' $(RESTART_MUTANT_DIR)/restart.log; then \
+	        echo "restart-mutant: the restart bench did not catch the mutant, see $(RESTART_MUTANT_DIR)/restart.log" >&2; exit 1; \
+	    fi; \
+	    echo "restart-mutant: caught as expected"
+
 # Proof attempt on mutant 95, found held at 1 in the sequencer's next_load,
 # by PDR and by k-induction of the sequencer alone. Both end undecided at
 # their time-out of 900 s, so the target fails and is not part of CI.
 mutant-proof-seq: | build
 	tests/mutants/run_seq.sh pdr induction > build/mutant_proof_seq.log 2>&1 || { tail -20 build/mutant_proof_seq.log; exit 1; }
 
-.PHONY: cell-models vt-mix spare-reach mutant-proof mutant-proof-seq
+.PHONY: cell-models vt-mix spare-reach mutant-proof mutant-proof-seq restart-mutant
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -718,7 +739,7 @@ mutant-proof-seq: | build
 # Steps joined by + run side by side, with the cores shared among them
 CI_STEPS = signoff-sources+g1200-signoff-sources place+g1200-place+g1200-rect-place equiv+g1200-equiv+g1200-equiv-fault \
 	place-equiv+g1200-place-equiv+g1200-rect-place-equiv early+g1200-early+g1200-rect-early check g1200-rect-check \
-	vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof rev1-crossing rev2-crossing g1200-crossing rev1-crossing-fault
+	vt-mix spare-reach reset-x restart scan-shift rev2-sim mutant-proof restart-mutant rev1-crossing rev2-crossing g1200-crossing rev1-crossing-fault
 CI_CORES ?= 15
 
 # Every step runs even after a failure, and each result lands in
