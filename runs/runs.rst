@@ -28,7 +28,12 @@ at 0.833 ns, whose placement is timed with ideal clocks; rows 019 B and
 R2 is revision 2 and G grade 1200, all three rebuilt together. Runs 021 to
 023 are footprint R. Rows 022 A, B and C are its first three routes
 (record 022); C's sign-off was stopped after its timing, and B is the
-layout that run 023 rebuilt.
+layout that run 023 rebuilt. Run 024 carries the AHB-Lite mend: its row
+without a letter is revision 1 and R2 revision 2, both in metal on
+release 1.2's layout; G0 is the notched grade 1200 layout that stopped at
+its eco stage, with the flow's timer; G is notched grade 1200 and FR
+footprint R. Run 025 rebuilt all four from a clean clone, with the same
+letters.
 
 .. table:: Runs
 
@@ -65,4 +70,13 @@ layout that run 023 rebuilt.
    022-rect-route A       sign-off    +31.9      0           +14.5      0         0       0         6,936
    022-rect-route B       sign-off    +33.1      0           +16.5      0         0       0         6,939
    022-rect-route C       timing      +33.3      0           +11.5      0         0       n/a       n/a
+   024-release-1.6        sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   024-release-1.6 R2     sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   024-release-1.6 G0     timing      +9.8       0           +18.5      n/a       n/a     n/a       n/a
+   024-release-1.6 G      sign-off    +30.5      0           +19.8      0         0       0         7,275
+   024-release-1.6 FR     sign-off    +32.5      0           +16.1      0         0       0         6,869
+   025-clean-1.6          sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   025-clean-1.6 R2       sign-off    +32.9      0           +10.6      n/a       0       0         6,951
+   025-clean-1.6 G        sign-off    +30.5      0           +19.8      0         0       0         7,275
+   025-clean-1.6 FR       sign-off    +32.5      0           +16.1      0         0       0         6,869
    =====================  ==========  =========  ==========  =========  ========  ======  ========  ==========
