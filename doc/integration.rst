@@ -518,19 +518,20 @@ file, and sign-off holds each grade's built abstract equal to it.
    ===================  =====================================  ================================
 
 The clock tree of grade 1200 is shallower. Its insertion delay from ``clk``
-to the registers is 209 to 292 ps at SS and 124 to 173 ps at FF (``make
-limits``, run 020), against 278 to 365 ps and 162 to 214 ps in grade 1125
+to the registers is 234 to 315 ps at SS and 131 to 191 ps at FF (``make
+limits``, run 024), against 278 to 365 ps and 162 to 214 ps in grade 1125
 (run 017). The hold that the stream inputs ask after the ``clk`` edge at
-the pin is therefore smaller, at most 107 ps over the tables of the SS
-model against 194 ps in grade 1125, so a top level that holds its streams
-for grade 1125 also meets grade 1200. The chains of grade 1200 hold 1,346
+the pin is therefore smaller: the largest entry of the hold tables of the
+stream pins in the SS model is 196.6 ps, against 237.0 ps in grade 1125's
+(run 024), so a top level that holds its streams for grade 1125 also
+meets grade 1200. The chains of grade 1200 hold 1,346
 or 1,347 flip-flops on each of the seven chains of ``clk`` and 84 on
 ``hclk``, and their order differs from grade 1125's, so a tester's scan
 patterns differ between the grades as they do between the revisions.
 
-Grade 1200 draws 75.22 mW at the workload (TT, run 019), 23.17 mW of it
+Grade 1200 draws 75.50 mW at the workload (TT, run 024), 23.57 mW of it
 outside the SRAMs, against 72.46 and 22.04 mW in grade 1125
-revision 2 (run 017), and its static drop is 1.54% (grade 1125
+revision 2 (run 024), and its static drop is 1.49% (grade 1125
 1.26%), both estimates that rest on the SRAMs' typical-only views. The
 supply and the M9 pins of Section 4 serve both grades.
 
@@ -592,11 +593,11 @@ built.
 
 The supply, the M9 pins and the SRAM supply budget of Section 4 hold for R.
 Its clock tree has a root and sinks of its own, with an insertion delay
-from ``clk`` to the registers of 237 to 310 ps at SS and 140 to 183 ps at
-FF (``make limits``, run 023), 18 to 28 ps more than notched grade 1200's at SS,
-so a top level takes the stream setup and hold of R from R's own timing
-models. R draws 75.57 mW at the workload (TT, run 023), 23.62 mW of it
-outside the SRAMs, and its static drop is 1.17%, both estimates that rest
+from ``clk`` to the registers of 207 to 284 ps at SS and 117 to 164 ps at
+FF (``make limits``, run 024), 27 to 31 ps less than notched grade 1200's
+at SS, so a top level takes the stream setup and hold of R from R's own
+timing models. R draws 75.04 mW at the workload (TT, run 024), 23.27 mW of it
+outside the SRAMs, and its static drop is 1.24%, both estimates that rest
 on the SRAMs' typical-only views. The views that belong to R are listed
 below.
 

@@ -777,3 +777,163 @@ The items below were left open or estimated at release 1.5.
 - The items of release 1.4 (Section 5.3) still stand for notched grade
   1200, and the crossing bench, mutants, ``rtl`` check, leakage and SRAM
   estimates hold for R as they hold for it.
+
+7 Release 1.6
+=============
+
+Release 1.6 (runs 024 and 025) mends the AHB-Lite slave on every level. On a bus
+with more than one slave, ``hready`` is the bus multiplexer's ready of the
+data phase in progress, and the released slave ignored an address phase
+that ended at the first two ``hclk`` edges after ``hresetn`` rose, while
+its synchronized fabric reset was still asserted: the data phase then
+ended OKAY, a write was lost and a read returned 0. The slave's transfer
+control and ``hresp`` now take ``hresetn`` directly, so every address
+phase that ends with ``hresetn`` high is taken or refused as the documents
+say, whatever drives ``hready`` (specification, Section 7.2; interface,
+Section 4). ``hreadyout`` stays low for those two cycles, as before.
+
+The mend is the patch ``eco/ahb/rtl.patch`` on the released sources of
+every level. Revisions 1 and 2 of grade 1125 carry it in metal on release
+1.2's routed layout, which ``make signoff`` rebuilds to ``eco/start.sha1``:
+``eco/ahb.changes`` moves seven gate inputs on five nets and takes no
+spare, so the abstract, SDC and chain lists of both revisions are
+unchanged and their Liberty models are rebuilt. ``ncm`` is now revision 1
+with the change (``build/eco_rev1``), held frozen against release 1.2's
+layout. Grade 1200 and footprint R were laid out again from the grade's
+new synthesis under their abstracts, with R's free pins moved within
+their ranges. IDs, registers, cycle counts and clock limits are as in
+release 1.5.
+
+One ``make signoff`` from a clean clone of commit ``bf7e365`` rebuilt
+release 1.2's routed DEF and netlist to ``eco/start.sha1`` and the other
+layouts as run 024 made them, and gave ``SIGNOFF PASS`` for ``ncm``,
+``ncm_rev2``, ``ncm_1200`` and ``ncm_1200_rect`` with the release bars
+judged (run 025). The project's own checks passed on each.
+
+7.1 Figures
+-----------
+
+The table compares each level of release 1.6 with release 1.5 (run 023),
+by sign-off's figures in run 024 and the project's checks and reports.
+
+.. list-table:: Release 1.5 against release 1.6
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``ncm``
+     - ``ncm_rev2``
+     - ``ncm_1200``
+     - ``ncm_1200_rect``
+   * - Setup slack, SS
+     - +32.9 ps, as before
+     - +32.9 ps, as before
+     - +30.5 ps (+34.9)
+     - +32.5 ps (+33.1)
+   * - Hold slack, FF
+     - +10.6 ps, as before
+     - +10.6 ps, as before
+     - +19.8 ps (+10.7)
+     - +16.1 ps (+16.5)
+   * - Core skew, sign-off
+     - 38.8 ps
+     - 58.9 ps (58.7)
+     - 39.2 ps (40.3)
+     - 36.3 ps (30.6)
+   * - Placed cells
+     - 46,844, as before
+     - 46,844, as before
+     - 52,001
+     - 44,989
+   * - Cell area
+     - 6,951 um2
+     - 6,951 um2
+     - 7,275 um2 (6,966)
+     - 6,869 um2 (6,939)
+   * - Wire length
+     - 288,099 um
+     - 288,615 um
+     - 279,714 um (286,491)
+     - 277,954 um (286,852)
+   * - SLVT share of cells
+     - 6.2%
+     - 6.2%
+     - 7.3% (8.1%)
+     - 8.1% (7.7%)
+   * - Static IR drop, worst rail
+     - 1.26%
+     - 1.26%
+     - 1.49% (1.54%)
+     - 1.24% (1.17%)
+   * - Power at the workload, TT
+     - 72.46 mW
+     - 72.47 mW
+     - 75.50 mW (75.22)
+     - 75.04 mW (75.57)
+
+Figures in brackets are release 1.5's where they changed. Revision 1's
+and revision 2's layouts differ from release 1.3's in the five nets of
+the mend alone.
+
+The routed layout of notched grade 1200 is drawn below (``make
+image-g1200``); R's picture in Section 6.1 is redrawn from its new layout.
+
+.. figure:: g1200.png
+   :alt: Notched grade 1200
+
+   Routed layout of notched grade 1200, release 1.6
+
+7.2 Changes
+-----------
+
+- The crossing bench takes ``hready`` from a bus multiplexer with a
+  default slave in a first-cycle phase: a write and a read to this slave
+  in each of the first three cycles after ``hresetn`` rises, with and
+  without a default-slave wait state, and refused transfers in cycles 0
+  to 2 with their two-cycle ERROR response. It fails on the released RTL
+  (10 of 101 transfers) and passes on the RTL of both revisions and of
+  grade 1200 (run 024). The locked testbench passes unchanged.
+- CI proves the placed netlists of grade 1125, grade 1200 and footprint R
+  equal to their RTL, with ``scan_en`` held at 0, and runs the crossing
+  bench on the RTL of both revisions and of grade 1200.
+- Hold repair on global routes of notched grade 1200 pads to 30 ps and
+  keeps a setup margin of 25 ps (``flow/footprint_notched.tcl``); grade
+  1125 and R are unchanged.
+- R's floorplan check holds its fixed outline to the floorplan stage it
+  was derived from, and the current floorplan stage to 54% (specification,
+  Section 10.13).
+- ``make signoff`` builds revision 1 and runs the project's checks on it,
+  and the metal-only stage takes a list of change lists.
+- The documents state the reset width and stopped clocks (integration
+  notes, Section 6), the clock limits as upper limits in any ratio
+  (Section 11), the ERROR window after a core reset and a report cut by a
+  core reset (interface, Sections 5 and 4), the discard after a core reset
+  (specification, Section 5), conflicts in a backpressure stall (4.3),
+  when ``SERV_PCI`` is taken (3.3), and the report FIFO's depth (4.5).
+
+7.3 Open and estimated
+----------------------
+
+The items below were left open or estimated at release 1.6.
+
+- Notched grade 1200 pads hold on global routes to 30 ps, against 20 ps
+  in release 1.5. The margin is set for its input paths from
+  ``est_tdata`` into ``u_capture.u_est_skid``, which lost about 15.6 ps
+  from global routes to extraction and recovery at 20 ps, but it pads
+  every path: the layout holds 8,120 hold buffers, 7,513 of them from
+  that stage and 5,556 on local scan hops, where release 1.5 held 2,266,
+  and 4.4% more cell area (run 025). A margin for the port paths alone is
+  not built.
+- Notched grade 1200's clock spread at the tree stage is 79.2 ps against
+  its limit of 80 ps (project script on placement wire estimates); the
+  capture registers are clocked latest. Sign-off reads 39.2 ps.
+- In revision 1's mutant draw, mutant 28 survives the testbench. The
+  restart bench catches it (``make restart-mutant``, in CI), but sign-off
+  does not count an extra bench at a release, and the locked testbench
+  is not changed. Mutants 14 and 95 survive as before.
+- The crossing bench's older phases pulse ``hresetn`` for 1.25 to 3
+  ``hclk`` periods, under the four-period rule of the integration notes,
+  and release it at any time; its first-cycle phase drives no legal
+  transfer in cycle 0, together with the release.
+- The metal-only trial was not signed off again in release 1.6.
+- The items of release 1.5 (Section 6.3) still stand.
